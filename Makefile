@@ -249,7 +249,7 @@ signoff:
 	    if $(MAKE) --no-print-directory $$check; then summary="$$summary\n  $$check PASS"; \
 	    else summary="$$summary\n  $$check FAIL"; status=1; fi; \
 	done; \
-	if $(SIGNOFF) -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/antthrush; then summary="$$summary\n  signoff exit 0"; \
+	if $(SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/antthrush; then summary="$$summary\n  signoff exit 0"; \
 	else summary="$$summary\n  signoff FAIL"; status=1; fi; \
 	if $(MAKE) --no-print-directory current-density; then summary="$$summary\n  current-density PASS"; \
 	else summary="$$summary\n  current-density FAIL"; status=1; fi; \
@@ -265,6 +265,9 @@ signoff:
 SIGNOFF     := signoff run signoff/antthrush.toml -D flow=$(B)
 SIGNOFF_OUT ?= $(ROOT)/build/signoff
 SIGNOFF_J   ?= 4
+# The full run writes its figures to runs/signoff.csv, which later runs
+# are held to
+SIGNOFF_RECORD ?= --record
 
 model:
 	@for check in check_lag_grid check_spectrum check_frontend check_lanes; do \

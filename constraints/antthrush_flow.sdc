@@ -34,6 +34,10 @@ set_timing_derate -late  -net_delay  1.05
 # passes the inverting leg of their multiplexer.
 set_clock_sense -stop_propagation -clocks [get_clocks core_clk] [get_pins u_core.u_spi.u_fall_clock_mux.u_cell/A0]
 
+# For the same reason spi_sck never passes their non-inverting leg, which
+# scan_mode 1 selects while the SPI clock multiplexer feeds core_clk.
+set_clock_sense -stop_propagation -clocks [get_clocks spi_sck] [get_pins u_core.u_spi.u_fall_clock_mux.u_cell/A1]
+
 # ===========================================================================
 # Board
 # ===========================================================================
@@ -75,23 +79,25 @@ set_multicycle_path -hold  1 -fall_from [get_ports spi_cs_n] -to [get_ports spi_
 set_input_delay -clock core_clk 0.0 [get_ports scan_mode]
 set_false_path -from [get_ports scan_mode]
 
-# The shift mode's minimum of 0 ns against core_clk, for the hold repair of
-# the inputs that shift reads. spi_cs_n and spi_mosi are left out because in
-# scan mode they reach no register, the frame reset being bypassed and the
-# MOSI pad cut off, and hold delay on them would eat into their 3 ns
-# functional budget.
-set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports {fe_data[*]}]
+# The tester drives every input 16 ns after the core_clk edge in shift (40%
+# of its 40 ns period), so that is each shift input's minimum here too, and
+# hold on these ports is checked as in shift. spi_cs_n and spi_mosi are left
+# out because in scan mode they reach no register, the frame reset being
+# bypassed and the MOSI pad cut off.
+set_input_delay -clock core_clk -min 16.0 -add_delay [get_ports {fe_data[*]}]
 
 # The asynchronous inputs count from a core_clk edge, so that their bound
-# below covers every path and their hold is repaired as in shift.
-set_input_delay -clock core_clk 0.0 [get_ports {rst_n fe_lock}]
+# below covers every path. Their removal is timed from the tester's drive
+# time, as in shift.
+set_input_delay -clock core_clk -max  0.0 [get_ports {rst_n fe_lock}]
+set_input_delay -clock core_clk -min 16.0 [get_ports {rst_n fe_lock}]
 
 # Shift gives the scan ports 24 ns of its 40 ns period. The flow's core
-# period leaves them 11.4 ns at 0 ns input delay, which is still tighter
-# and leaves room for the hold delay behind the scan_en pad. scan_out gets
-# the whole period, since the output pad alone takes 4.2 ns.
-set_input_delay  -clock core_clk -max 0.0 [get_ports {scan_in[*] scan_en}]
-set_input_delay  -clock core_clk -min 0.0 [get_ports {scan_in[*] scan_en}]
+# period leaves them 11.4 ns at 0 ns input delay, which is tighter. Their
+# minimum is the tester's drive time, as above. scan_out gets the whole
+# period, since the output pad alone takes 4.2 ns.
+set_input_delay  -clock core_clk -max  0.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay  -clock core_clk -min 16.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
@@ -110,8 +116,8 @@ set_false_path -from [get_clocks {fe_clk spi_sck}] -through [get_ports {fe_data[
 # Asynchronous ports
 # ===========================================================================
 
-# Bounded to one core period as in the functional mode. Hold stays timed
-# against core_clk for the shift mode.
+# Bounded to one core period as in the functional mode. Removal stays
+# timed against core_clk for the shift mode.
 set_max_delay 11.764 -ignore_clock_latency -from [get_ports {rst_n fe_lock}]
 set_output_delay -clock core_clk 0.0 [get_ports {fe_en host_irq}]
 set_max_delay 11.764 -ignore_clock_latency -to [get_ports {fe_en host_irq}]

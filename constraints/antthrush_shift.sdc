@@ -48,11 +48,13 @@ set_load 10.0 [all_outputs]
 # Ports
 # ===========================================================================
 
-# 40% of the shift period on every port
+# 40% of the shift period on every port. The tester drives each input
+# 16 ns after the core_clk edge and holds it until the next drive, so that
+# time is both the earliest and the latest change.
 set shift_inputs [all_inputs -no_clocks]
 
 set_input_delay -clock core_clk -max 16.0 $shift_inputs
-set_input_delay -clock core_clk -min  0.0 $shift_inputs
+set_input_delay -clock core_clk -min 16.0 $shift_inputs
 
 set_output_delay -clock core_clk -max 16.0 [all_outputs]
 set_output_delay -clock core_clk -min  0.0 [all_outputs]

@@ -1711,10 +1711,11 @@ paths between the trees are both timed for setup and hold at 25 MHz. The
 scan shift simulation includes a capture cycle.
 
 In scan mode ``spi_mosi`` is cut off from the MOSI register, which then
-takes 0. The tester drives every input 0 ns after the ``core_clk`` pin, and
-the SPI registers run about 3 ns behind it at the fast corner, so the pad
-would otherwise need more hold delay than the 3 ns that the functional
-mode leaves the path (review item R21).
+takes 0 (review item R21). The tester drives every input 16 ns after the
+``core_clk`` edge, 40% of the shift period, and holds it until its next
+drive, so the shift mode gives each input that time as its earliest and
+latest change. No input then needs hold delay against the trees, which
+reach the registers after 5 ns at most.
 
 4.5 Clock trees
 ---------------
@@ -1744,22 +1745,29 @@ front of it. ``make clock-report`` reports insertion delay, skew and every
 SRAM's lead at the three corners and fails when a lead at the slow corner
 is out of range.
 
-Three nets get fixed chains of ``sg13g2_dlygate4sd3_1`` cells next to
-their driver, marked so that timing repair keeps them.
+The frame reset gets a fixed chain of eight ``sg13g2_dlygate4sd3_1`` cells
+on its ``spi_cs_n`` input, marked so that timing repair keeps it. It meets
+removal against the falling SCK edge that may come 2 ns before
+``spi_cs_n`` falls (review item R22), and keeps ``rst_n`` off the chain for
+its one-period bound.
 
-=================== ====== ===================================================================
-Net                 Cells  Reason
-=================== ====== ===================================================================
-``scan_en``         6      the tester drives it 0 ns after the ``core_clk`` pin, against a
-                           tree of about 3 ns at the fast corner, to 7,190 scan enables
-``rst_n``           5      removal in shift, where ``rst_n`` drives every domain reset
-``spi_cs_n`` into   8      removal against the falling SCK edge that may come 2 ns before
-the frame reset            ``spi_cs_n`` falls (review item R22), with ``rst_n`` kept off the
-                           chain for its one-period bound
-=================== ====== ===================================================================
+All 98 SPI registers are set out before global placement in one block of
+eight columns at the east edge of the core, on the free rows nearest the
+SPI pads, one register on every other row. One small tree then serves them,
+so that the port registers among them see ``spi_sck`` within 1.5 ns of the
+mean of its registers in the functional mode and ``core_clk`` within
+1.2 ns of the mean of all its registers in shift, with no delay cell at a
+single clock pin.
 
 Every other hold miss is repaired with delay cells, which are free for that
 step alone, at a margin of 0.1 ns over the two corners.
+
+Electrical repair from the clock tree stage on keeps 25% of every slew
+limit and 12% of every capacitance limit in hand. Sign-off extracts the
+slow corner with max-RC rules about 11% above the nominal rules of the
+flow, and on a wire-driven net both R and C grow, so its slew grows by
+about 23%. The address pins of the twiddle SRAM, whose limit is 0.595 ns,
+were the first to show it.
 
 5. Floorplan
 ============

@@ -15,8 +15,9 @@ set macro_figures [read_figures $build_dir/macros.figures]
 # ===========================================================================
 
 # No cells and no signal wires in the northeast corner. The supply mesh
-# above Metal5 may cross it.
-set keepout_side [snap [expr {$keepout_fraction * $core_side}] 0.48]
+# above Metal5 may cross it. The side is rounded up to the site grid, so
+# that no cell abutting the blockage reaches into the exact fifth.
+set keepout_side [expr {0.48 * ceil($keepout_fraction * $core_side / 0.48)}]
 set keepout [list [expr {$core_x1 - $keepout_side}] [expr {$core_y1 - $keepout_side}] $core_x1 $core_y1]
 lassign $keepout kx0 ky0 kx1 ky1
 

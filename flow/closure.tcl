@@ -75,7 +75,7 @@ record closure clock_pin_buffers $clock_pin_buffers
 # ===========================================================================
 
 set_dont_touch [get_cells $fixed_delay_cells]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 unset_dont_touch [get_cells $fixed_delay_cells]
 
 unset_dont_use $hold_cells
@@ -157,31 +157,12 @@ filler_placement $filler_cells
 
 connect_supplies
 
+file delete -force $build_dir/closure.drc.rpt
 detailed_route -output_drc $build_dir/closure.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # Rerouted nets can break an antenna ratio anew, so the rounds of the
 # routing stage follow
-set violations [check_antennas]
-set round 0
-while {$violations > 0 && $round < $antenna_rounds} {
-    remove_fillers
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-    filler_placement $filler_cells
-    connect_supplies
-    detailed_route -output_drc $build_dir/closure.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-    set violations [check_antennas]
-    incr round
-}
-record closure antenna_nets $violations
-record closure antenna_rounds $round
-
-set markers 0
-if {[file exists $build_dir/closure.drc.rpt]} {
-    set handle [open $build_dir/closure.drc.rpt]
-    set markers [regexp -all {violation type} [read $handle]]
-    close $handle
-}
-record closure drc_markers $markers
+antenna_rounds closure $build_dir/closure.drc.rpt
 
 # Fillers that the rows along the keep-out put into it, since its site-grid
 # edge lies inside the exact fifth of the core side

@@ -391,3 +391,33 @@ proc sram_clock_leads {} {
     }
     return $leads
 }
+
+# Antenna rounds after a detailed route. Each round puts diodes where the
+# routed wires still break a ratio, in space that the fillers give up, and
+# routes again; long nets moved by a round can break it anew. Records the
+# nets left, the rounds taken and the router's markers for the stage.
+proc antenna_rounds {stage drc_report} {
+    global antenna_rounds antenna_diode antenna_iterations antenna_margin filler_cells route_end_iteration
+    set violations [check_antennas]
+    set round 0
+    while {$violations > 0 && $round < $antenna_rounds} {
+        remove_fillers
+        repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+        filler_placement $filler_cells
+        connect_supplies
+        detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+        set violations [check_antennas]
+        incr round
+    }
+    record $stage antenna_nets   $violations
+    record $stage antenna_rounds $round
+
+    # The router writes a marker report only when markers are left
+    set markers 0
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report]
+        set markers [regexp -all {violation type} [read $handle]]
+        close $handle
+    }
+    record $stage drc_markers $markers
+}

@@ -37,27 +37,6 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 # Pad delays
 # ===========================================================================
 
-# A chain of delay cells on a net, next to its driver, ahead of every load
-proc delay_net {net name count} {
-    global pad_delay_cell
-    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
-    if {$driver eq ""} {
-        set driver [get_ports -of_objects [get_nets $net]]
-    }
-    lassign [inst_center [[block] findInst [get_full_name [get_cells -of_objects $driver]]]] x y
-    for {set stage 0} {$stage < $count} {incr stage} {
-        set delay [get_full_name [insert_buffer -buffer_cell $pad_delay_cell -net $net \
-            -location [list $x $y] -buffer_name ${name}_delay -net_name ${name}_delayed]]
-        set net [get_full_name [get_nets -of_objects [get_pins $delay/X]]]
-    }
-}
-
-# Shift drives scan_en and rst_n 0 ns after the core_clk pin, against a
-# clock tree of several ns, so both need hold delay ahead of their
-# fanout trees rather than at each of their 7,000 loads.
-delay_net [string map {\\ ""} [[pad_core_net scan_en] getName]] scan_en $scan_en_delay_cells
-delay_net [string map {\\ ""} [[pad_core_net rst_n] getName]] rst_n $rst_n_delay_cells
-
 # spi_cs_n may fall 2 ns after a falling SCK edge, which reaches the
 # falling-edge SPI registers through several ns of pad and tree, so the
 # frame reset that it releases is delayed for removal. The chain sits on
@@ -131,11 +110,11 @@ record cts sram_clock_delay_cells $added
 # Timing repair
 # ===========================================================================
 
-# The delay chains above are kept from resizing and removal while setup is
+# The delay chain above is kept from resizing and removal while setup is
 # repaired. Hold repair may insert ahead of them, which it cannot do at a
 # driver whose loads are all untouchable.
 set_dont_touch [get_cells $fixed_delay_cells]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_gate_cloning
 unset_dont_touch [get_cells $fixed_delay_cells]
 

@@ -150,6 +150,91 @@ foreach pad [[block] getInsts] {
 record gplace input_registers_at_pads $placed_inputs
 
 # ===========================================================================
+# SPI registers
+# ===========================================================================
+
+# Every SPI register sits on a port path or within a few gates of one, and
+# the port registers must see spi_sck, and core_clk in shift, within 1.5 and
+# 1.2 ns of the mean of their clock's registers. All of them are therefore
+# set out in one compact block at the east edge, on the free rows nearest
+# the SPI pads, so that one small tree serves them with little spread. A
+# register on every other row leaves the rows between for their logic.
+set spi_prefix      u_core.u_spi.
+set spi_ports       {spi_sck spi_cs_n spi_mosi spi_miso}
+set spi_columns     8
+set spi_row_step    2
+
+set spi_registers {}
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string first $spi_prefix [string map {\\ ""} [$inst getName]]] == 0
+        && ([string match sg13g2_sdf* $master] || [string match sg13g2_df* $master])
+        && [$inst getPlacementStatus] ne "FIRM"} {
+        lappend spi_registers $inst
+    }
+}
+if {[llength $spi_registers] == 0} {
+    fail "no register found under $spi_prefix"
+}
+set spi_width 0.0
+foreach inst $spi_registers {
+    set spi_width [expr {max($spi_width, [microns [[$inst getMaster] getWidth]])}]
+}
+set spi_pitch [expr {$spi_width + 2 * $site_width}]
+set spi_rows [expr {int(ceil([llength $spi_registers] / double($spi_columns)))}]
+set spi_box_w [expr {$spi_columns * $spi_pitch}]
+set spi_box_h [expr {(($spi_rows - 1) * $spi_row_step + 1) * $row_height}]
+set spi_pad_y [tcl::mathfunc::double 0.0]
+foreach port $spi_ports {
+    set spi_pad_y [expr {$spi_pad_y + [lindex [inst_center [port_pad $port]] 1]}]
+}
+set spi_pad_y [expr {$spi_pad_y / [llength $spi_ports]}]
+
+# Macros grown by their halo and the placement blockages are kept clear
+set spi_obstacles $blocked
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        set box [$inst getBBox]
+        lappend spi_obstacles [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+            [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+    }
+}
+set spi_x0 [expr {$core_x0 + [snap_down [expr {$core_x1 - $spi_box_w - $core_x0}] $site_width]}]
+set spi_y0 ""
+set best ""
+for {set y $core_y0} {$y + $spi_box_h <= $core_y1} {set y [expr {$y + $row_height}]} {
+    set free 1
+    foreach box $spi_obstacles {
+        lassign $box bx0 by0 bx1 by1
+        if {$spi_x0 + $spi_box_w > $bx0 && $spi_x0 < $bx1 && $y + $spi_box_h > $by0 && $y < $by1} {
+            set free 0
+            break
+        }
+    }
+    set distance [expr {abs($y + $spi_box_h / 2 - $spi_pad_y)}]
+    if {$free && ($best eq "" || $distance < $best)} {
+        set best $distance
+        set spi_y0 $y
+    }
+}
+if {$spi_y0 eq ""} {
+    fail "no free rows for the SPI registers at the east edge"
+}
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spi_registers] {
+    set x [expr {$spi_x0 + ($index % $spi_columns) * $spi_pitch + $site_width}]
+    set y [expr {$spi_y0 + ($index / $spi_columns) * $spi_row_step * $row_height}]
+    if {[dict exists $row_orient [dbu $y]]} {
+        $inst setOrient [dict get $row_orient [dbu $y]]
+    }
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    incr index
+}
+record gplace spi_registers $index
+record gplace spi_register_box [format %.2f,%.2f,%.2f,%.2f $spi_x0 $spi_y0 [expr {$spi_x0 + $spi_box_w}] [expr {$spi_y0 + $spi_box_h}]]
+
+# ===========================================================================
 # Placement
 # ===========================================================================
 

@@ -33,7 +33,7 @@ record grt hold_wns_before_ns  [format %.3f [sta::worst_slack -min -corner fast]
 # after the tree.
 global_route -start_incremental
 set_dont_touch [get_cells $fixed_delay_cells]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5 -skip_gate_cloning
 unset_dont_touch [get_cells $fixed_delay_cells]
 unset_dont_use $hold_cells

@@ -68,7 +68,7 @@ set synchronizer_first {*sync_stage1* *reset_stage1*}
 # ===========================================================================
 
 set core_utilization   0.52
-# Frozen at RTL freeze from 739,382 um2 of cells at synthesis (LANES = 4)
+# Frozen at RTL freeze from 739,573 um2 of cells at synthesis (LANES = 4)
 # and 5,180,282 um2 of SRAMs at 52%, rounded up to the 30.24 um step
 set core_side_frozen   3386.88
 

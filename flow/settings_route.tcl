@@ -18,10 +18,9 @@ set cts_gate_cluster_diameter 300
 # delay in front of a clock buffer at the slow corner (ns)
 set clock_balance_passes   {sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_2 0.12}
 
-# Delay behind the scan_en and rst_n pads, ahead of their fanout trees
+# Delay cell of the chains below. The shift inputs need none: the tester
+# drives them 16 ns after the core_clk edge, well behind any tree.
 set pad_delay_cell         sg13g2_dlygate4sd3_1
-set scan_en_delay_cells    6
-set rst_n_delay_cells      5
 
 # Delay on the spi_cs_n input of the SPI frame reset, for its removal check
 # against SCK falling, found from the functional input of the reset bypass
@@ -29,12 +28,18 @@ set frame_reset_input      u_core.u_spi.u_frame_reset_bypass.u_cell/A0
 set frame_reset_delay_cells 8
 
 # The chains above, by instance name
-set fixed_delay_cells      {scan_en_delay* rst_n_delay* frame_reset_delay*}
+set fixed_delay_cells      {frame_reset_delay*}
 
 # SRAM clock pins lead the mean core_clk register arrival by this much (ns)
 set sram_clock_lead_min    0.3
 set sram_clock_lead_max    0.8
 set sram_clock_delay_cell  sg13g2_dlygate4sd1_1
+
+# Sign-off extracts the slow corner with max-RC rules, about 11% above the
+# nominal rules of the flow, so wire-dominated slews come out some 23%
+# higher there (R and C together). Electrical repair keeps that much back.
+set repair_slew_margin     25
+set repair_cap_margin      12
 
 set setup_margin           0.05
 set hold_margin            0.10

@@ -64,7 +64,7 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [0.0, 40.0]
+input_pct  = [40.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
@@ -79,3 +79,8 @@ max    = 242000
 [[goal]]
 figure = "bench_hypothesis_cycles"
 max    = 8200
+
+# Outline fixed at RTL freeze: 4,112.64 um square
+[[goal]]
+figure = "die_area_um2"
+max    = 16913808
