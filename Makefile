@@ -270,7 +270,7 @@ SIGNOFF_J   ?= 4
 SIGNOFF_RECORD ?= --record
 
 model:
-	@for check in check_lag_grid check_spectrum check_frontend check_lanes; do \
+	@for check in check_lag_grid check_spectrum check_frontend check_lanes check_second_peak; do \
 	    echo "== model/$$check.py"; python3 model/$$check.py || exit 1; \
 	done
 

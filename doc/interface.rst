@@ -14,6 +14,10 @@ starts it and reads the results. This document gives what is seen at the
 ports and registers. Arithmetic inside the units is given by the reference
 model and described in the plan.
 
+Revision 2 of the chip also reports the second-highest correlation peak of
+each cell, at the register addresses 0x50 to 0x5F (section 6). Everything
+else is the same in both revisions, and ``CONFIG`` tells them apart.
+
 1. Ports
 ========
 
@@ -203,7 +207,7 @@ cycle in which a write clears it, the bit stays set. WO registers
 Address  Name                  Type  Content
 ======== ===================== ===== ================================================================
 0x00     ``ID``                RO    0x414E5431
-0x01     ``CONFIG``            RO    [7:0] ``LANES``, [15:8] revision, 1
+0x01     ``CONFIG``            RO    [7:0] ``LANES``, [15:8] revision, 1 or 2 (section 6)
 0x02     ``CTRL``              RW    [0] ``FE_EN``, drives ``fe_en``; [31] ``SOFT_RESET``, write 1, reads 0
 0x03     ``COMMAND``           WO    [0] ``START``: start the job list at entry 0
 0x04     ``STATUS``            mixed [0] ``BUSY`` RO; [1] ``CAPTURED`` RO, set until a reset; [2] ``LOCK_LOST`` W1C;
@@ -238,6 +242,8 @@ Address  Name                  Type  Content
 0x2C     ``BEST_LANE``         RO    [3:0] lane with the highest score, the lowest index on a tie
 0x2D     ``BEST_SCORE``        RO    score of that lane
 0x40+j   ``JOB[j]``            RW    job list entry j, j = 0 to 15
+0x50+2c  ``SECOND_INDEX[c]``   RO    revision 2 only: [13:0] lag of the second peak of cell c, c = 0 to 7
+0x51+2c  ``SECOND_POWER[c]``   RO    revision 2 only: power at that lag
 0x60+4c  ``PEAK_INDEX[c]``     RO    [13:0] lag of the highest correlation of cell c, c = 0 to 7
 0x61+4c  ``PEAK_POWER[c]``     RO    power at that lag
 0x62+4c  ``POWER_MEAN[c]``     RO    mean power over all 16,384 lags
@@ -298,7 +304,8 @@ Opcode Job         Operand and action
                    the L5 capture, transforms it, multiplies by the conjugate code
                    spectrum, transforms back and writes ``PEAK_INDEX[c]`` to
                    ``EXPONENT[c]``, where c counts the ``CELL`` entries of this list
-                   from 0
+                   from 0. Revision 2 also writes ``SECOND_INDEX[c]`` and
+                   ``SECOND_POWER[c]``
 4      ``REFINE``  runs one round of all lanes on both captures and writes
                    ``LANE_SCORE``, ``BEST_LANE`` and ``BEST_SCORE``
 ====== =========== ====================================================================
@@ -380,3 +387,89 @@ Every code generator state (G1, G2, XA, XB, in ``L1_STATE``, ``L5_STATE``,
 in its most significant bit and the output stage in bit 0, so a state
 written as stages 1 to n reads as a binary number. For example, the XB
 start state of L5 Q5 for PRN 1 is 0x12CC.
+
+6. Revision 2: second peak
+==========================
+
+Revision 2 adds a second peak to the results of every ``CELL`` job, so that
+the host can tell a satellite's peak from a cross-correlation peak of
+another satellite. ``CONFIG[15:8]`` reads 2 in revision 2 and 1 in
+revision 1. The registers of sections 1 to 5 have the same meaning and
+timing in both revisions, and a ``CELL`` job takes the same number of
+``core_clk`` cycles in both.
+
+6.1 Second peak
+---------------
+
+The second peak is searched over the same 16,384 powers as the first. The
+power P(L) at lag L is I^2 + Q^2 of the correlation point, as for
+``PEAK_POWER``, and the first peak p is the lag that ``PEAK_INDEX`` reports.
+Lags i and j are min(\|i - j\|, 16,384 - \|i - j\|) apart, so the distance
+is circular and lags 16,383 and 0 are 1 apart. A lag whose distance from p
+is 3 or more is a candidate. The lag p itself and the four lags at a
+distance of 1 or 2 are not candidates.
+
+``SECOND_INDEX`` is the candidate with the highest power, and the lowest
+such lag when several candidates share that power. This is the tie rule of
+``PEAK_INDEX``. ``SECOND_POWER`` is P(``SECOND_INDEX``). At least 16,379
+lags are candidates, so the second peak always exists. ``SECOND_POWER``
+never exceeds ``PEAK_POWER``, and equals it when a candidate has the same
+power as the first peak.
+
+The examples below show the distance and tie rules. Lags that are not
+listed have power 0.
+
+============== ================ ==========================================================
+``PEAK_INDEX`` ``SECOND_INDEX`` Powers
+============== ================ ==========================================================
+0              16,381           9,000 at 0, 8,000 at 16,382, 7,000 at 16,381
+16,383         2                9,000 at 16,383, 8,000 at 1, 7,000 at 2
+5,000          4,997            9,000 at 5,000, 8,500 at 4,998 and 5,002, 7,000 at 4,997
+                                and 5,003
+8,191          8,188            9,000 at 8,191, 8,000 at 8,193, 7,000 at 8,194 and 8,188
+700            8,892            250,000 at 700, 8,892 and 9,000
+700            300              250,000 at 700 and 701, 100 at 300 and 12,000
+0              3                the same power at every lag
+============== ================ ==========================================================
+
+6.2 Registers
+-------------
+
+Each cell slot c has two more result registers, listed below. Both are
+read-only. A write to them is ignored and sets no flag, while a list runs
+or not.
+
+======== ===================== ===== ================================================================
+Address  Name                  Type  Content
+======== ===================== ===== ================================================================
+0x50+2c  ``SECOND_INDEX[c]``   RO    [13:0] lag of the second peak of cell c, c = 0 to 7; [31:14] 0
+0x51+2c  ``SECOND_POWER[c]``   RO    [31:0] power at that lag
+======== ===================== ===== ================================================================
+
+Revision 1 treats 0x50 to 0x5F as unlisted addresses: they read 0 at all
+times, whatever jobs have run, and ignore writes.
+
+6.3 Timing and reset
+--------------------
+
+A ``CELL`` job writes ``SECOND_INDEX[c]`` and ``SECOND_POWER[c]`` in the
+same ``core_clk`` cycle as ``PEAK_INDEX[c]`` to ``EXPONENT[c]`` and
+``CELL_CYCLES``, the cycle in which the job ends. At the end of that cycle
+``STATUS.JOB_INDEX`` moves to the next entry (unless the entry is
+``JOB[15]``), and ``STATUS.BUSY`` falls if the list ends there.
+``IRQ_STATUS.LIST_DONE`` is set after that, and ``host_irq`` follows it as
+section 4 gives. A host that has seen ``JOB_INDEX`` pass the entry,
+``BUSY`` fall, ``LIST_DONE`` set or ``host_irq`` high therefore reads the new
+second peak, as it reads the new first peak.
+
+Before that cycle, a read returns the value that the register held before
+the job, and never an intermediate state of the search. That is the value
+written by the last ``CELL`` job of an earlier list with the same c, or 0
+if none has run since the last reset. A list does not clear the registers
+when it starts. A ``CELL`` entry that stops the list with
+``STATUS.JOB_ERROR`` writes neither register.
+
+The reset value of both registers is 0, after ``rst_n`` and after a soft
+reset. A soft reset during a ``CELL`` job abandons the job, so the cell
+writes nothing and every slot reads 0 afterwards.
+

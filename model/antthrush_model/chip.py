@@ -40,11 +40,12 @@ class UnitModels:
 class Chip:
     """Results of job lists on one capture, as written to the result registers."""
 
-    def __init__(self, twiddles, lanes=regs.LANES, units=None):
+    def __init__(self, twiddles, lanes=regs.LANES, units=None, revision=regs.REVISION):
         self.twiddles = list(twiddles)
         self.lanes = lanes
+        self.revision = revision
         self.units = units if units is not None else UnitModels()
-        self.registers = regs.RegisterFile(lanes)
+        self.registers = regs.RegisterFile(lanes, revision)
         self.code_spectrum = None
         self.code_spectra = {}
 
@@ -100,13 +101,16 @@ class Chip:
                     break
                 doppler = operand & 0xFFFFFF
                 points = self.units.load_points(l5_words, doppler, fold)
-                peak_index, peak_power, power_mean, exponent = self.units.correlate(
-                    points, self.code_spectrum, self.twiddles)
+                peak_index, peak_power, power_mean, exponent, second_index, second_power = \
+                    self.units.correlate(points, self.code_spectrum, self.twiddles)
                 base = regs.PEAK_INDEX + 4 * cell
                 results[base] = peak_index & 0x3FFF
                 results[base + 1] = peak_power & 0xFFFFFFFF
                 results[base + 2] = power_mean & 0xFFFFFFFF
                 results[base + 3] = exponent & 0x3F
+                if self.revision >= regs.SECOND_PEAK_REVISION:
+                    results[regs.SECOND_INDEX + 2 * cell] = second_index & 0x3FFF
+                    results[regs.SECOND_POWER + 2 * cell] = second_power & 0xFFFFFFFF
                 cell += 1
             elif opcode == regs.REFINE:
                 scores, best_lane, best_score = self.units.refine(

@@ -6,6 +6,7 @@ from dataclasses import dataclass
 
 LANES = 4
 REVISION = 1
+SECOND_PEAK_REVISION = 2
 CHIP_ID = 0x414E5431
 JOB_ENTRIES = 16
 CELL_SLOTS = 8
@@ -79,6 +80,8 @@ PEAK_INDEX = 0x60
 PEAK_POWER = 0x61
 POWER_MEAN = 0x62
 EXPONENT = 0x63
+SECOND_INDEX = 0x50
+SECOND_POWER = 0x51
 
 # CTRL fields
 FE_EN = 1 << 0
@@ -115,10 +118,10 @@ STATUS_IN_RESET = 1 << 0
 LANE_REGISTERS = range(0x10, 0x20)
 
 
-def build_map(lanes=LANES):
+def build_map(lanes=LANES, revision=REVISION):
     table = [
         Register(ID, "ID", READ_ONLY, reset=CHIP_ID),
-        Register(CONFIG, "CONFIG", READ_ONLY, reset=(REVISION << 8) | lanes),
+        Register(CONFIG, "CONFIG", READ_ONLY, reset=(revision << 8) | lanes),
         Register(CTRL, "CTRL", MIXED, stored=FE_EN),
         Register(COMMAND, "COMMAND", WRITE_ONLY),
         Register(STATUS, "STATUS", MIXED, clear=STATUS_FLAGS),
@@ -162,6 +165,10 @@ def build_map(lanes=LANES):
     for cell in range(CELL_SLOTS):
         for offset, name in enumerate(("PEAK_INDEX", "PEAK_POWER", "POWER_MEAN", "EXPONENT")):
             table.append(Register(PEAK_INDEX + 4 * cell + offset, f"{name}[{cell}]", READ_ONLY))
+    if revision >= SECOND_PEAK_REVISION:
+        for cell in range(CELL_SLOTS):
+            table.append(Register(SECOND_INDEX + 2 * cell, f"SECOND_INDEX[{cell}]", READ_ONLY))
+            table.append(Register(SECOND_POWER + 2 * cell, f"SECOND_POWER[{cell}]", READ_ONLY))
     registers = {register.address: register for register in table}
     for address in range(0x80):
         if address not in registers:
@@ -181,9 +188,9 @@ class RegisterFile:
     while a job list runs.
     """
 
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, revision=REVISION):
         self.lanes = lanes
-        self.map = build_map(lanes)
+        self.map = build_map(lanes, revision)
         self.reset()
 
     def reset(self):
@@ -252,9 +259,9 @@ class RegisterFile:
         return None
 
 
-def register_table(lanes=LANES):
+def register_table(lanes=LANES, revision=REVISION):
     """Rows of (address, class, reset value, read-back mask) for every address."""
     rows = []
-    for address, register in sorted(build_map(lanes).items()):
+    for address, register in sorted(build_map(lanes, revision).items()):
         rows.append((address, register.access, register.reset, register.stored))
     return rows

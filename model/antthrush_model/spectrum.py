@@ -10,6 +10,11 @@ from . import fft
 
 EXPONENT_LIMIT = 63
 
+# Second peak: the nearest eligible lag, circularly, and the candidates that
+# the peak unit keeps for each of its two point streams
+SECOND_PEAK_DISTANCE = 3
+CANDIDATES = 6
+
 # Cycles from a start pulse (cycle 0) to the cycle of its done pulse
 TRANSFORM_CYCLES = 114699
 PRODUCT_CYCLES = 8201
@@ -92,6 +97,8 @@ class Correlation:
     signal_exponent: int
     product_shift: int
     inverse_exponent: int
+    second_index: int
+    second_power: int
 
 
 def peak_search(real, imag):
@@ -101,14 +108,58 @@ def peak_search(real, imag):
     return index, int(power[index]), int(power.sum()) >> 14
 
 
+# ---------------------------------------------------------------------------
+# Second peak
+# ---------------------------------------------------------------------------
+
+def circular_distance(first, second, points=fft.POINTS):
+    offset = (np.asarray(second) - first) % points
+    return np.minimum(offset, points - offset)
+
+
+def second_peak(power, first, distance=SECOND_PEAK_DISTANCE):
+    """Lag and power of the highest power at least distance lags from first, lowest lag on a tie."""
+    power = np.asarray(power, dtype=np.int64)
+    eligible = circular_distance(first, np.arange(power.size), power.size) >= distance
+    index = int(np.argmax(np.where(eligible, power, -1)))
+    return index, int(power[index])
+
+
+def candidate_search(power, first, candidates=CANDIDATES, distance=SECOND_PEAK_DISTANCE):
+    """The second peak as the peak unit finds it, in the pass of the last stage.
+
+    Each cycle brings lag L of the top stream and lag L + 8192 of the bottom
+    stream. Each stream keeps its highest points in order of power, and a new
+    point goes below every held point of equal power, which has the lower
+    lag. After the pass the first eligible point of each list is taken, and
+    the bottom one wins only with a higher power.
+    """
+    half = len(power) // 2
+    lists = ([], [])
+    for lag in range(half):
+        for stream, held in enumerate(lists):
+            point = (int(power[lag + stream * half]), lag + stream * half)
+            place = next((rank for rank, entry in enumerate(held) if point[0] > entry[0]), len(held))
+            held.insert(place, point)
+            del held[candidates:]
+    winners = []
+    for held in lists:
+        eligible = [entry for entry in held if circular_distance(first, entry[1], len(power)) >= distance]
+        winners.append(eligible[0] if eligible else (0, 0))
+    top, bottom = winners
+    best = bottom if bottom[0] > top[0] else top
+    return best[1], best[0]
+
+
 def correlate_spectra(signal, code, table):
     shift = product_shift(signal, code)
     real, imag = product_step(signal, code, shift)
     result = fft.transform(real, imag, table, True, 0, (code.real, code.imag), shift)
     index, power, mean = peak_search(result.real, result.imag)
+    second_index, second_power = second_peak(result.real * result.real + result.imag * result.imag, index)
     total = signal.exponent + code.exponent + shift + result.exponent
     return Correlation(result.real, result.imag, index, power, mean, min(total, EXPONENT_LIMIT),
-                       signal.exponent, shift, result.exponent)
+                       signal.exponent, shift, result.exponent, second_index, second_power)
 
 
 # ---------------------------------------------------------------------------
@@ -122,10 +173,11 @@ def code_transform(points, twiddles=None):
 
 
 def correlate(points, code_spectrum, twiddles=None):
-    """PEAK_INDEX, PEAK_POWER, POWER_MEAN and EXPONENT of one cell."""
+    """PEAK_INDEX, PEAK_POWER, POWER_MEAN, EXPONENT, SECOND_INDEX and SECOND_POWER of one cell."""
     table = table_arrays(twiddles)
     result = correlate_spectra(forward(points, table), code_spectrum, table)
-    return result.peak_index, result.peak_power, result.power_mean, result.exponent
+    return (result.peak_index, result.peak_power, result.power_mean, result.exponent,
+            result.second_index, result.second_power)
 
 
 def reference_correlation(points, code_points):

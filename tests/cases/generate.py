@@ -15,6 +15,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from antthrush_model import chip  # noqa: E402
 from antthrush_model import regs  # noqa: E402
+from antthrush_model import spectrum  # noqa: E402
 
 # ---------------------------------------------------------------------------
 # Signal constants
@@ -413,6 +414,62 @@ def expected_rows(model, stream, jobs, cells, stress):
     return rows
 
 
+def without_second_peak(blocks):
+    """Rows of the original revision, which has no second-peak words."""
+    second = range(regs.SECOND_INDEX, regs.SECOND_INDEX + 2 * regs.CELL_SLOTS)
+    return [[(flag, address, value) for flag, address, value in block
+             if not (flag == EXPECTED_READ and address in second)] for block in blocks]
+
+
+# ---------------------------------------------------------------------------
+# Peak unit cases of the second-peak revision
+# ---------------------------------------------------------------------------
+
+# Each case is a background point, given to every lag, and the points that
+# differ from it, as lag: (I, Q). Lag L comes from the top half of butterfly
+# L and lag L + 8192 from the bottom half. Powers 250,000 are reached in
+# three ways to show that only I^2 + Q^2 ranks a point.
+PEAK_CASES = (
+    ((0, 0), {0: (300, 0), 16382: (290, 0), 16381: (280, 0)}),
+    ((0, 0), {16383: (300, 0), 1: (290, 0), 2: (280, 0)}),
+    ((0, 0), {5000: (300, 0), 5002: (290, 0), 4998: (-290, 0), 5003: (0, 280), 4997: (280, 0)}),
+    ((0, 0), {8191: (300, 0), 8193: (290, 0), 8194: (280, 0), 8188: (0, -280)}),
+    ((0, 0), {8192: (300, 0), 8190: (290, 0), 8189: (280, 0), 8195: (280, 0)}),
+    ((0, 0), {700: (300, -400), 9000: (-400, 300), 8892: (500, 0)}),
+    ((3, 4), {}),
+    ((-32768, -32768), {}),
+    ((1, 0), {4000: (30, 0), 3999: (29, 0), 4001: (28, 0), 3998: (27, 0), 4002: (26, 0),
+              6000: (20, 0), 14192: (0, 20)}),
+    ((1, 0), {12000: (30, 0), 11999: (29, 0), 12001: (28, 0), 11998: (27, 0), 12002: (26, 0),
+              9000: (20, 0)}),
+    ((1, 0), {0: (30, 0), 1: (29, 0), 2: (28, 0), 16382: (27, 0), 16383: (26, 0), 16380: (20, 0)}),
+    ((0, 0), {1: (-5, 0)}),
+    ((-7, 7), {100: (-20, 20), 101: (20, 20), 102: (20, -20), 98: (28, 4), 99: (4, 28),
+               103: (20, 20), 200: (-28, -4), 50: (-4, -28)}),
+)
+
+
+def peak_case_rows():
+    points = []
+    expected = []
+    for case, (background, changed) in enumerate(PEAK_CASES):
+        real = np.full(POINTS, background[0], dtype=np.int64)
+        imag = np.full(POINTS, background[1], dtype=np.int64)
+        points.append((case << 52) | (background[0] & 0xFFFF) << 16 | (background[1] & 0xFFFF))
+        for lag, (point_real, point_imag) in sorted(changed.items()):
+            real[lag] = point_real
+            imag[lag] = point_imag
+            points.append((case << 52) | (1 << 48) | (lag << 32)
+                          | (point_real & 0xFFFF) << 16 | (point_imag & 0xFFFF))
+        first, first_power, mean = spectrum.peak_search(real, imag)
+        power = real * real + imag * imag
+        second, second_power = spectrum.second_peak(power, first)
+        assert spectrum.candidate_search(power, first) == (second, second_power), case
+        expected.append((case << 128) | (first << 112) | (first_power << 80) | (mean << 48)
+                        | (second << 32) | second_power)
+    return points, expected
+
+
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
@@ -455,19 +512,31 @@ def main():
     host = [((regs.JOB + entry) << 32) | word for entry, word in enumerate(jobs)]
     write_hex(out / "workload_host.hex", host, 10, "job list writes: address, data")
 
-    # expected results for every capture offset
-    model = chip.Chip(twiddles)
-    blocks = expected_rows(model, stream, jobs, cells, stress_registers(random))
-    flat = [(flag << 40) | (address << 32) | value for block in blocks for flag, address, value in block]
-    write_hex(out / "workload_expect.hex", flat, 11,
-              "per capture offset: flag, address, value. Flags: 0 expected result of the "
-              "list, 2 CODE_EXPONENT after the entry in the address field, 3 + 2r lane "
-              "write and 4 + 2r expected result of refinement round r")
+    # expected results for every capture offset, from one run of the second-peak revision
+    model = chip.Chip(twiddles, revision=regs.SECOND_PEAK_REVISION)
+    second_blocks = expected_rows(model, stream, jobs, cells, stress_registers(random))
+    for name, blocks in (("", without_second_peak(second_blocks)), ("eco_", second_blocks)):
+        flat = [(flag << 40) | (address << 32) | value for block in blocks for flag, address, value in block]
+        write_hex(out / f"{name}workload_expect.hex", flat, 11,
+                  "per capture offset: flag, address, value. Flags: 0 expected result of the "
+                  "list, 2 CODE_EXPONENT after the entry in the address field, 3 + 2r lane "
+                  "write and 4 + 2r expected result of refinement round r")
 
-    scenario = [STREAM_SAMPLES, WINDOW, len(blocks[0]), len(host), regs.LANES, len(ROUNDS) + 1]
-    write_hex(out / "workload_scenario.hex", scenario, 8,
-              "stream samples, capture offsets, rows per offset, job list writes, lanes, "
-              "refinement rounds")
+        scenario = [STREAM_SAMPLES, WINDOW, len(blocks[0]), len(host), regs.LANES, len(ROUNDS) + 1]
+        write_hex(out / f"{name}workload_scenario.hex", scenario, 8,
+                  "stream samples, capture offsets, rows per offset, job list writes, lanes, "
+                  "refinement rounds")
+
+    # second-peak revision: register table and peak unit cases
+    rows = [(access << 64) | (reset << 32) | stored
+            for _, access, reset, stored in regs.register_table(revision=regs.SECOND_PEAK_REVISION)]
+    write_hex(out / "eco_registers.hex", rows, 17, "address order: class, reset value, read-back mask")
+
+    points, expected = peak_case_rows()
+    write_hex(out / "eco_peak_points.hex", points, 15,
+              "per case: case, kind (0 background for every lag, 1 one lag), lag, I, Q")
+    write_hex(out / "eco_peak_expect.hex", expected, 34,
+              "per case: case, PEAK_INDEX, PEAK_POWER, POWER_MEAN, SECOND_INDEX, SECOND_POWER")
 
 
 if __name__ == "__main__":
