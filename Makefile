@@ -33,6 +33,7 @@ help:
 	@echo "make check-route, clock-report, four-state, scan-shift, current-density, route-pictures"
 	@echo "                    the project's own checks of the routed chip, one at a time"
 	@echo "make congestion     global routing estimate of the placed design"
+	@echo "make cell-audit     cells and area by class and stage, and by unit"
 	@echo "make redo-STAGE     run STAGE again, and everything after it"
 	@echo "BUILD_DIR, DESIGN_JSON, SDC_FILES, LANES, THREADS and OVERRIDES (a settings file) may be set."
 
@@ -194,7 +195,7 @@ pictures: $(B)/place.odb
 # Routed chip, its own checks and sign-off (outside CI)
 # ===========================================================================
 
-.PHONY: gds check-route clock-report four-state scan-shift current-density route-pictures signoff
+.PHONY: gds check-route clock-report four-state scan-shift current-density route-pictures signoff cell-audit
 
 FINAL := $(B)/final
 
@@ -238,6 +239,26 @@ route-pictures: $(B)/final.odb
 	@mkdir -p runs
 	@klayout -zz -r scripts/layout_picture.py -rd def=$(FINAL)/antthrush.def -rd png=$(ROOT)/runs/routed.png -rd width=2000
 	@klayout -zz -r scripts/layout_picture.py -rd def=$(FINAL)/antthrush.def -rd png=$(ROOT)/runs/routed_small.png -rd width=480
+
+# Cells and area by class from synthesis to the routed database, and by
+# unit of the core from a synthesis that keeps the units
+AUDIT := $(B)/audit
+
+cell-audit: $(B)/final.odb
+	@rm -rf $(AUDIT) && mkdir -p $(AUDIT)
+	@cd $(AUDIT) && FLOW_DIR=$(ROOT)/flow STAGE_DIR=$(AUDIT) LANES=$(LANES) DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	    FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp yosys -q -l synth_units.log -c $(ROOT)/flow/synth_units.tcl > /dev/null
+	@for stage in place cts final; do \
+	    AUDIT_DB=$(B)/$$stage.odb AUDIT_OUT=$(AUDIT)/$$stage.csv AUDIT_PINS=$(AUDIT)/$$stage.pins.csv \
+	        openroad -no_init -exit flow/cell_audit.tcl > $(AUDIT)/$$stage.log 2>&1 \
+	        || { tail -5 $(AUDIT)/$$stage.log; exit 1; }; \
+	done
+	@python3 scripts/cell_audit.py stages --netlist $(B)/synth.v --stat $(B)/synth.stat.json --liberty $(SLOW_LIBS) \
+	    --table $(AUDIT)/stages.rst place=$(AUDIT)/place.csv cts=$(AUDIT)/cts.csv final=$(AUDIT)/final.csv
+	@python3 scripts/cell_audit.py units --stat $(AUDIT)/synth_units.stat.json --netlist $(AUDIT)/synth_units.v \
+	    --flat $(B)/synth.stat.json --liberty $(SLOW_LIBS) --table $(AUDIT)/units.rst
+	@python3 scripts/cell_audit.py unused --instances $(AUDIT)/final.csv --pins $(AUDIT)/final.pins.csv \
+	    --report $(AUDIT)/final.unused.txt
 
 # The whole chip from the checkout to GDS, sign-off and the project's own
 # checks. Every step runs even when an earlier one fails, and the verdict

@@ -2079,6 +2079,45 @@ the core side is the same 3,386.88 um that the first estimate gave. The
 trial placement of T6, after scan replacement, repair buffers and tie
 cells, holds 52,542 cells and 0.909 mm2, 53.1% utilization.
 
+The cells of each unit at ``LANES`` = 4 are given in the table below,
+from a synthesis of the frozen RTL that keeps the units apart
+(``make cell-audit``, run T17). The spectrum unit and the lanes take
+30,400 of the 42,221 cells, and the register file, whose result and job
+registers hold 2,116 flip-flops, another 6,500. The estimate of 33,000
+cells came before the unit RTL, so the planned size of the chip is now the
+42,361 cells that the flat synthesis of the frozen RTL gives. The flat
+netlist holds 140 more cells but 60 fewer flip-flops than the sum of the
+units, because synthesis merges equal registers across the unit boundaries
+and maps the logic around them differently.
+
+======================= ========== =========== =========== ========
+Unit                    Flip-flops Logic cells Total cells Area um2
+======================= ========== =========== =========== ========
+u_spectrum                   1,833      13,604      15,437  231,352
+u_lanes                      1,723      13,259      14,982  228,651
+u_regs                       2,116       4,366       6,482  167,168
+u_load                         662       2,413       3,075   63,601
+u_capture                      328         107         435   17,099
+u_codegen                      105         525         630   11,374
+u_capture_banks                130          55         185    6,842
+u_spi                           98         134         232    6,833
+u_jobs                          86         202         288    6,345
+u_spi_receiver                  79         146         225    5,503
+u_capture_control               66          89         155    4,131
+u_broadcast                     20          58          78    1,506
+u_core_reset_sync                2           2           4      125
+u_fe_reset_sync                  2           2           4      125
+u_core_reset_bypass              0           1           1       20
+u_fe_clock_mux                   0           1           1       20
+u_spi_clock_mux                  0           1           1       20
+g_scan_tail[0].u_tail            0           1           1        9
+g_scan_tail[1].u_tail            0           1           1        9
+g_scan_tail[2].u_tail            0           1           1        9
+g_scan_tail[3].u_tail            0           1           1        9
+core, outside the units          0           2           2       16
+Total                        7,250      34,971      42,221  750,768
+======================= ========== =========== =========== ========
+
 The cells take about 6% of the core and about 15% of the channel area
 outside the keep-out, so the channels are sparse and the macro edges, not
 the cell area, set the routing.

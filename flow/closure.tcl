@@ -10,13 +10,15 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $build_dir/route.spef
 
-# Pins of every net before the repairs, to find the nets that they touch
+# Pins of every net before the repairs, with their cell's master and place,
+# to find the nets that the repairs touch, resize or move
 proc net_pins {} {
     set pins {}
     foreach net [[block] getNets] {
         set names {}
         foreach iterm [$net getITerms] {
-            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]"
         }
         dict set pins [$net getName] [lsort $names]
     }
@@ -24,30 +26,16 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
-# Only the cells that the repairs add may move
+# Only the cells that the repairs add or resize may move
 set held {}
 foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend held [$inst getName]
+        dict set held [$inst getName] [[$inst getMaster] getName]
     }
 }
 
 remove_fillers
 global_route -start_incremental
-
-# ===========================================================================
-# Port registers
-# ===========================================================================
-
-# A register on a port path whose clock comes far earlier than the other
-# registers of that port's clock gets delay cells in front of its clock pin
-foreach {pattern count} $port_clock_delays {
-    foreach pin [get_pins $pattern] {
-        for {set stage 0} {$stage < $count} {incr stage} {
-            insert_buffer -buffer_cell $pad_delay_cell -load_pins $pin -buffer_name port_clock_delay
-        }
-    }
-}
 
 # ===========================================================================
 # Clock pins with slow edges
@@ -71,11 +59,14 @@ foreach pin [get_pins [all_registers -clock_pins]] {
 record closure clock_pin_buffers $clock_pin_buffers
 
 # ===========================================================================
-# Electrical and hold repair
+# Electrical, setup and hold repair
 # ===========================================================================
 
+# Setup is repaired once more on the extracted wires, where a few long
+# nets that placement stretched still miss
 set_dont_touch [get_cells $fixed_delay_cells]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $closure_setup_margin -repair_tns 100 -max_passes 5 -skip_gate_cloning
 unset_dont_touch [get_cells $fixed_delay_cells]
 
 unset_dont_use $hold_cells
@@ -123,8 +114,14 @@ record closure removed_cells $removed
 # Placement and routing of the changes
 # ===========================================================================
 
-set held [lmap name $held {[block] findInst $name}]
-set held [lsearch -all -inline -not -exact $held NULL]
+set locked {}
+dict for {name master} $held {
+    set inst [[block] findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        lappend locked $inst
+    }
+}
+set held $locked
 foreach inst $held {
     $inst setPlacementStatus LOCKED
 }

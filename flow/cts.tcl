@@ -33,6 +33,66 @@ estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock_balance.tcl
 
+# A falling spi_sck edge leaves the input pad about 2 ns after a rising one
+# at the slow corner, so the falling-edge SPI registers see their edge some
+# 3 ns after the rising-edge ones, and the MOSI register lies 1.7 ns ahead
+# of the mean. Delay cells go in front of every branch of the SPI tree that
+# does not lead to the falling-edge multiplexer. That brings the rising-edge
+# registers towards the falling-edge ones in the functional mode, and
+# towards the core_clk registers in shift, where they were early too.
+lassign [split $spi_clock_mux_output /] spi_root_inst spi_root_pin
+set spi_fall_inst [[block] findInst [lindex [split [lindex $spi_fall_mux_inputs 0] /] 0]]
+set spi_path {}
+foreach name $spi_fall_mux_inputs {
+    set net [[$spi_fall_inst findITerm [lindex [split $name /] 1]] getNet]
+    while {1} {
+        dict set spi_path [$net getName] $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            fail "[$net getName] on the way to $name has no driver"
+        }
+        set inst [$driver getInst]
+        if {[string map {\\ ""} [$inst getName]] eq $spi_root_inst} {
+            break
+        }
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            fail "[$inst getName] ($master) between the SPI clock multiplexer and $name"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+set spi_branches 0
+dict for {name net} $spi_path {
+    set branch {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {$inst eq $spi_fall_inst} {
+            continue
+        }
+        set on_path 0
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [dict exists $spi_path [[$other getNet] getName]]} {
+                set on_path 1
+            }
+        }
+        if {!$on_path} {
+            lappend branch [get_pins "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $branch] == 0} {
+        continue
+    }
+    for {set stage 0} {$stage < $spi_rise_delay_cells} {incr stage} {
+        insert_buffer -buffer_cell $spi_rise_delay_cell -load_pins $branch -buffer_name spi_clock_delay
+    }
+    incr spi_branches
+}
+record cts spi_delayed_branches $spi_branches
+
 # ===========================================================================
 # Pad delays
 # ===========================================================================

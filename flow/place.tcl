@@ -15,7 +15,12 @@ estimate_parasitics -placement
 repair_design
 connect_supplies
 
+# Legalization spreads the overfull middle of the spine by up to 200 um,
+# splitting paths whose cells global placement had put side by side. The
+# detailed placement optimizer pulls them back (run T17: WNS -8.5 ns to
+# -4.7 ns, TNS -686 ns to -248 ns on one placement).
 detailed_placement -max_displacement $legalize_displacement
+improve_placement
 optimize_mirroring
 check_placement -verbose
 
