@@ -59,9 +59,10 @@ proc read_physical {} {
 }
 
 proc load_checkpoint {stage} {
-    global build_dir
+    global build_dir cell_padding
     read_libraries
     read_db $build_dir/$stage.odb
+    set_placement_padding -global -left $cell_padding -right $cell_padding
 }
 
 proc save_checkpoint {stage} {

@@ -238,7 +238,7 @@ record gplace spi_register_box [format %.2f,%.2f,%.2f,%.2f $spi_x0 $spi_y0 [expr
 # Placement
 # ===========================================================================
 
-set placement_args [list -density $place_density -pad_left 1 -pad_right 1]
+set placement_args [list -density $place_density -pad_left $cell_padding -pad_right $cell_padding]
 if {$timing_driven} {
     lappend placement_args -timing_driven
 }

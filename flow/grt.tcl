@@ -56,7 +56,9 @@ check_placement -verbose
 # Fillers
 # ===========================================================================
 
-# Plain fill only: the kit's decap cells break Metal1 spacing here
+# Plain fill only: the kit's decap cells break Metal1 spacing here. The
+# padding of the legal placement is given back to the fillers.
+set_placement_padding -global -left 0 -right 0
 filler_placement $filler_cells
 connect_supplies
 check_placement -verbose

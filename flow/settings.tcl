@@ -167,7 +167,12 @@ set rail_width            0.44
 
 set min_signal_layer      Metal2
 set max_signal_layer      Metal5
-set place_density         0.62
+# Standard cells take 6% of the core, but the spine's logic packed to 100%
+# in 50 um bins at a target of 0.62, where legalization scattered paths
+# and global routing overflowed during repair (run T23). Legal placement
+# keeps one site free on each side of a cell, as global placement does.
+set place_density         0.45
+set cell_padding          1
 set timing_driven         1
 set layer_adjustment      0.3
 set ocv_early             0.95
