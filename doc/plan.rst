@@ -2374,16 +2374,37 @@ more than two samples from the first peak p. Every lag ranked above q lies
 within two samples of p, and there are at most five such lags (p and two on
 each side), so q is among the six highest. The candidates are ranked by power and, at equal
 power, by the lower lag, the same rule as the first peak. The peak search
-takes two points per cycle, so it can keep six candidates for each point
-stream and merge the two lists after the last stage, since the six highest
-of all lie in the union of the two lists.
+takes two points per cycle, lag L of the top stream and lag L + 8,192 of the
+bottom stream, and merges both into one list of the six highest points of
+the pass. The first of them is the peak, which the peak register already
+holds, so five ranks are kept beside it. No shorter list is exact, since
+the five lags around the peak can all outrank q. One list for each
+stream would need six ranks in each, because the five lags lie in one
+stream unless the peak is one of the two lags at an end of a stream.
 
-The logic sits in the ECO area beside the peak search. Two lists of six
-entries of a 14-bit lag and a 32-bit power are 552 flip-flops, and with
-their comparators and the merge about 2,500 cells and 0.055 mm2 (estimate),
-about 55% of the 0.1 mm2 area. The results take two more words per cell in
-the unused addresses 0x50 to 0x5F, given in the interface specification
-when the ECO is made. The ECO keeps the die, the pads, the macro placement
+The logic sits in the ECO area beside the peak search. The eight pairs of
+result registers sit there too, and the register file reads them through
+its read multiplexer, so the ECO adds no flip-flop to the register file.
+The five ranks and the eight register pairs are clocked through clock gates
+with the scan enable, as in the banks and lanes, so they need no hold
+multiplexers. A synthesis before placement, which maps each changed unit
+alone as the flow does, gives the ECO the figures below against the frozen
+units.
+
+================= ========= ============ ============
+Unit              Cells     Flip-flops   Area
+================= ========= ============ ============
+Peak search       +3,788    +598         +0.0611 mm2
+Register file     -29       0            +0.0013 mm2
+ECO               +3,759    +598         +0.0625 mm2
+================= ========= ============ ============
+
+The flip-flops are five ranks of a 32-bit power and a 14-bit lag (230) and
+eight pairs of result registers (368), and 13 clock gates are among the
+cells. The ECO thus takes about 62% of the 0.1 mm2 area before placement
+adds its buffers. The results take two more words per cell in the unused
+addresses 0x50 to 0x5F, given in the interface specification when the ECO
+is made. The ECO keeps the die, the pads, the macro placement
 and the keep-out, meets the same limits, and moves fewer than 3% of the
 placed standard cells, about 1,580 of the 52,542 cells of the trial
 placement with four lanes. The frozen design's RTL and

@@ -207,15 +207,30 @@ def bottom_wins_ties(power, first, candidates, distance):
     return bottom if bottom[1] >= top[1] else top
 
 
+def arrival_ties(power, first, candidates, distance):
+    held = []
+    for lag in range(HALF):
+        for stream in range(2):
+            point = (int(power[lag + stream * HALF]), lag + stream * HALF)
+            place = next((rank for rank, entry in enumerate(held) if point[0] > entry[0]), len(held))
+            held.insert(place, point)
+            del held[candidates:]
+    eligible = [entry for entry in held if spectrum.circular_distance(first, entry[1]) >= distance]
+    best = eligible[0] if eligible else (0, 0)
+    return best[1], best[0]
+
+
 MUTANTS = {
     "distance of 2 eligible (distance check)":
         lambda cases: search_checks(cases, SEARCHES, distance=2),
-    "five candidates per stream (depth check)":
+    "five candidates (depth check)":
         lambda cases: search_checks(cases, {"peak unit": unit_search}, candidates=5),
     "distance without the wrap (wrap check)":
         lambda cases: search_checks(cases, {"linear": linear_distance}),
     "bottom stream wins a tie (tie check)":
         lambda cases: search_checks(cases, {"bottom first": bottom_wins_ties}),
+    "list ties ranked by arrival (list tie check)":
+        lambda cases: search_checks(cases, {"arrival order": arrival_ties}),
 }
 
 
@@ -239,7 +254,7 @@ def main():
     parser.add_argument("--cases", type=int, default=40, help="random cases")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--candidates", type=int, default=spectrum.CANDIDATES,
-                        help="candidates per stream of the searches under test")
+                        help="candidates of the searches under test, the peak among them")
     parser.add_argument("--distance", type=int, default=spectrum.SECOND_PEAK_DISTANCE,
                         help="smallest eligible distance of the searches under test")
     parser.add_argument("--skip-mutants", action="store_true",
@@ -250,7 +265,7 @@ def main():
     cases = hand + random_cases(arguments.cases, arguments.seed)
     failures = search_checks(cases, candidates=arguments.candidates, distance=arguments.distance)
     print(f"search: {len(hand)} hand-made and {arguments.cases} random cases, "
-          f"{arguments.candidates} candidates per stream, distance {arguments.distance} and more eligible, "
+          f"{arguments.candidates} candidates, distance {arguments.distance} and more eligible, "
           f"{'pass' if not failures else 'FAIL'}")
     for failure in failures:
         print(f"FAIL {failure}")

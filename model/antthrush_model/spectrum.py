@@ -11,7 +11,7 @@ from . import fft
 EXPONENT_LIMIT = 63
 
 # Second peak: the nearest eligible lag, circularly, and the candidates that
-# the peak unit keeps for each of its two point streams
+# the peak unit keeps, the peak among them
 SECOND_PEAK_DISTANCE = 3
 CANDIDATES = 6
 
@@ -129,25 +129,24 @@ def candidate_search(power, first, candidates=CANDIDATES, distance=SECOND_PEAK_D
     """The second peak as the peak unit finds it, in the pass of the last stage.
 
     Each cycle brings lag L of the top stream and lag L + 8192 of the bottom
-    stream. Each stream keeps its highest points in order of power, and a new
-    point goes below every held point of equal power, which has the lower
-    lag. After the pass the first eligible point of each list is taken, and
-    the bottom one wins only with a higher power.
+    stream. One list keeps the highest points of both streams in order of
+    power, the peak first. A new point goes above a held point of equal
+    power only if it is a top point and the held one a bottom point, since
+    otherwise the held point has the lower lag. After the pass the first
+    eligible point of the list is the second peak.
     """
     half = len(power) // 2
-    lists = ([], [])
+    held = []
     for lag in range(half):
-        for stream, held in enumerate(lists):
+        for stream in range(2):
             point = (int(power[lag + stream * half]), lag + stream * half)
-            place = next((rank for rank, entry in enumerate(held) if point[0] > entry[0]), len(held))
+            place = next((rank for rank, entry in enumerate(held)
+                          if point[0] > entry[0] or (point[0] == entry[0] and stream == 0 and entry[1] >= half)),
+                         len(held))
             held.insert(place, point)
             del held[candidates:]
-    winners = []
-    for held in lists:
-        eligible = [entry for entry in held if circular_distance(first, entry[1], len(power)) >= distance]
-        winners.append(eligible[0] if eligible else (0, 0))
-    top, bottom = winners
-    best = bottom if bottom[0] > top[0] else top
+    eligible = [entry for entry in held if circular_distance(first, entry[1], len(power)) >= distance]
+    best = eligible[0] if eligible else (0, 0)
     return best[1], best[0]
 
 

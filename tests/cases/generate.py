@@ -14,6 +14,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from antthrush_model import chip  # noqa: E402
+from antthrush_model import frontend  # noqa: E402
 from antthrush_model import regs  # noqa: E402
 from antthrush_model import spectrum  # noqa: E402
 
@@ -471,6 +472,173 @@ def peak_case_rows():
 
 
 # ---------------------------------------------------------------------------
+# Directed lists of the second-peak revision
+# ---------------------------------------------------------------------------
+
+# L5 codes of the directed capture, as XB advances from all ones
+DIRECTED_CODES = (2020, 5429)
+
+# Noise is 1 per component, so a path of 1.0 lies 15 dB below it
+DIRECTED_SCALE = 0.25
+
+
+@dataclass(frozen=True)
+class DirectedCell:
+    name: str
+    code: int             # index into DIRECTED_CODES
+    doppler: float        # Hz, shared by the paths of the cell
+    fold: int
+    paths: tuple          # (lag, relative amplitude) of each copy of the code
+    first: int
+    second: int           # None where noise decides it
+
+
+# The paths of one cell share Doppler and carrier phase, so that their
+# correlation peaks add as a chip-wide triangle: a lag one point from a path
+# takes 0.38 of its amplitude and a lag two points away none. Each distance
+# case puts a stronger lag at distance 1 or 2 than at the expected distance 3.
+# The distance case at 5,000 fills all six places of the candidate list,
+# five of them with lags that are not candidates. The two satellites have
+# the same power and Doppler but different codes.
+DIRECTED_CELLS = (
+    DirectedCell("first peak at 0, wrap to 16382 and 16381", 0, 1500.0, 0,
+                 ((0, 1.0), (16382, 0.75), (16381, 0.3)), 0, 16381),
+    DirectedCell("first peak at 16383, wrap to 1 and 2, fold 2", 0, -2500.0, 2,
+                 ((16383, 1.0), (1, 0.75), (2, 0.3)), 16383, 2),
+    DirectedCell("distances 2 and 3 on both sides of 5000", 0, 3500.0, 0,
+                 ((5000, 1.0), (4998, 0.75), (5002, 0.75), (4997, 0.3), (5003, 0.2)), 5000, 4997),
+    DirectedCell("first peak at 8191, across the stream boundary", 0, -4500.0, 0,
+                 ((8191, 1.0), (8193, 0.75), (8188, 0.45)), 8191, 8188),
+    DirectedCell("satellite P beside satellite Q", 0, 640.0, 0, ((11111, 1.0),), 11111, None),
+    DirectedCell("satellite Q beside satellite P", 1, 640.0, 0, ((3210, 1.0),), 3210, None),
+)
+
+DIRECTED_SEED = 11
+
+# fe_data of the constant capture: L5 I at +3 and L5 Q at -1
+CONSTANT_SAMPLE = 0x96
+
+# Lists of the second-peak runs; row flags as in the workload, with job
+# entries and the constant sample added
+DIRECTED_LIST = 0
+CONSTANT_LIST = 1
+CONSTANT_RESET_LIST = 2
+JOB_ENTRY = 1
+CONSTANT_BYTE = 3
+
+
+def directed_code(index):
+    return advance(XB_TAPS, 13, DIRECTED_CODES[index])
+
+
+def path_signal(cell, lag, amplitude, phase, count):
+    """L5 of one copy of a cell's code, with no secondary-code sign change."""
+    time = np.arange(count) / SAMPLE_RATE
+    scale = 1.0 + cell.doppler / L5_FREQUENCY
+    delay = lag / POINT_RATE - 0.5 / SAMPLE_RATE
+    chip_phase = L5_CHIP_RATE * scale * (time - delay)
+    chips = 1 - 2 * l5_code(directed_code(cell.code)).astype(float)
+    index = np.floor(chip_phase).astype(int) % L5_CHIPS
+    return DIRECTED_SCALE * amplitude * chips[index] * np.exp(2j * np.pi * (phase + cell.doppler * time))
+
+
+def directed_stream():
+    random = np.random.default_rng(DIRECTED_SEED)
+    l1 = random.normal(size=CAPTURE_SAMPLES) + 1j * random.normal(size=CAPTURE_SAMPLES)
+    l5 = random.normal(size=CAPTURE_SAMPLES) + 1j * random.normal(size=CAPTURE_SAMPLES)
+    for cell in DIRECTED_CELLS:
+        phase = random.random()
+        for lag, amplitude in cell.paths:
+            l5 += path_signal(cell, lag, amplitude, phase, CAPTURE_SAMPLES)
+
+    byte = np.zeros(CAPTURE_SAMPLES, dtype=np.uint8)
+    for values, bit in ((l1.real, 0), (l1.imag, 2), (l5.real, 4), (l5.imag, 6)):
+        sign, magnitude = quantize(values)
+        byte |= (magnitude << bit) | (sign << (bit + 1))
+    return byte
+
+
+def cell_powers(capture, xb_start, doppler, fold, twiddles):
+    """Every lag's power of one cell, with the model's first and second peak."""
+    table = spectrum.table_arrays(twiddles)
+    _, l5_words = frontend.capture_words([int(byte) for byte in capture])
+    code, _ = spectrum.code_transform(frontend.code_points(xb_start, False), twiddles)
+    points = frontend.load_points(l5_words, doppler, fold)
+    result = spectrum.correlate_spectra(spectrum.forward(points, table), code, table)
+    power = result.real * result.real + result.imag * result.imag
+    assert spectrum.candidate_search(power, result.peak_index) == (result.second_index, result.second_power)
+    return power, result
+
+
+def check_directed(capture, twiddles):
+    """Every directed cell must show the case that it is named for."""
+    for cell in DIRECTED_CELLS:
+        xb_start = pack_state(directed_code(cell.code))
+        power, result = cell_powers(capture, xb_start, doppler_word(cell.doppler), cell.fold, twiddles)
+        assert result.peak_index == cell.first, (cell.name, result.peak_index)
+        if cell.second is None:
+            assert result.second_power * 10 < result.peak_power, (cell.name, result.second_power)
+            continue
+        assert result.second_index == cell.second, (cell.name, result.second_index)
+        distance = spectrum.circular_distance(cell.first, cell.second)
+        assert distance == spectrum.SECOND_PEAK_DISTANCE, (cell.name, distance)
+        near = [(cell.first + offset) % POINTS for offset in (-2, -1, 1, 2)]
+        assert max(power[near]) > result.second_power, (cell.name, "no stronger lag within distance 2")
+
+
+def check_constant(capture, twiddles):
+    """The constant capture gives one power at every lag, and zero with FOLD = 1."""
+    xb_start = pack_state(directed_code(0))
+    power, result = cell_powers(capture, xb_start, 0, 0, twiddles)
+    assert power.min() == power.max() > 0 and (result.peak_index, result.second_index) == (0, 3)
+    power, result = cell_powers(capture, xb_start, 0, 1, twiddles)
+    assert power.max() == 0 and (result.peak_index, result.second_index) == (0, 3)
+
+
+def directed_lists():
+    """Job words of the directed list and of the two lists on the constant capture."""
+    directed = []
+    for index in range(len(DIRECTED_CODES)):
+        directed.append((regs.CODE << 28) | pack_state(directed_code(index)))
+        for cell in DIRECTED_CELLS:
+            if cell.code == index:
+                directed.append((regs.CELL << 28) | (cell.fold << 24) | doppler_word(cell.doppler))
+    directed.append(regs.END << 28)
+    assert len(directed) <= regs.JOB_ENTRIES
+
+    code = (regs.CODE << 28) | pack_state(directed_code(0))
+    constant = [code, (regs.CELL << 28) | (1 << 24), regs.CELL << 28, regs.END << 28]
+    constant_reset = [regs.CELL << 28, regs.END << 28]
+    return directed, constant, constant_reset
+
+
+def list_rows(list_number, entries, model, capture):
+    rows = [(list_number, JOB_ENTRY, regs.JOB + entry, word) for entry, word in enumerate(entries)]
+    if capture is not None:
+        results = model.run_list(entries, capture)
+        rows += [(list_number, EXPECTED_READ, address, value) for address, value in sorted(results.items())]
+        rows += [(list_number, CODE_EXPONENT_AFTER, entry, value)
+                 for entry, value in sorted(model.code_exponents.items())]
+    return rows
+
+
+def second_peak_rows(twiddles):
+    stream = directed_stream()
+    check_directed(stream, twiddles)
+    constant = np.full(CAPTURE_SAMPLES, CONSTANT_SAMPLE, dtype=np.uint8)
+    check_constant(constant, twiddles)
+
+    directed, constant_list, constant_reset = directed_lists()
+    model = chip.Chip(twiddles, revision=regs.SECOND_PEAK_REVISION)
+    rows = list_rows(DIRECTED_LIST, directed, model, stream)
+    model = chip.Chip(twiddles, revision=regs.SECOND_PEAK_REVISION)
+    rows += list_rows(CONSTANT_LIST, constant_list, model, constant)
+    rows += [(CONSTANT_LIST, CONSTANT_BYTE, 0, CONSTANT_SAMPLE)]
+    rows += list_rows(CONSTANT_RESET_LIST, constant_reset, model, None)
+    return stream, rows
+
+
+# ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
 
@@ -537,6 +705,16 @@ def main():
               "per case: case, kind (0 background for every lag, 1 one lag), lag, I, Q")
     write_hex(out / "eco_peak_expect.hex", expected, 34,
               "per case: case, PEAK_INDEX, PEAK_POWER, POWER_MEAN, SECOND_INDEX, SECOND_POWER")
+
+    stream, rows = second_peak_rows(twiddles)
+    words = [int.from_bytes(stream[index:index + 8].tobytes(), "little")
+             for index in range(0, CAPTURE_SAMPLES, 8)]
+    write_hex(out / "eco_directed_stream.hex", words, 16, "fe_data samples, eight to a word, first in bits 7:0")
+    write_hex(out / "eco_second_lists.hex",
+              [(number << 44) | (flag << 40) | (address << 32) | value for number, flag, address, value in rows], 12,
+              "per row: list, flag, address, value. Lists: 0 directed, 1 and 2 on the constant capture. "
+              "Flags: 0 expected result, 1 job entry, 2 CODE_EXPONENT after the entry in the address field, "
+              "3 fe_data of the constant capture")
 
 
 if __name__ == "__main__":
