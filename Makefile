@@ -308,8 +308,9 @@ check-cases:
 	done
 	@echo "CHECK PASS vectors equal the generator's output"
 
+# The goals are judged in the full run, since the die area needs the layout
 bench:
-	$(SIGNOFF) --only lock,design,bench,goals -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) --only lock,design,bench -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	$(SIGNOFF) --only mutants,coverage -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/mutants
