@@ -69,6 +69,31 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $closure_setup_margin -repair_tns 100 -max_passes 5 -skip_gate_cloning
 unset_dont_touch [get_cells $fixed_delay_cells]
 
+# The SRAM inputs allow 0.595 ns, a quarter of a cell pin's limit, and
+# electrical repair left weak gates next to the pins over it. A pin whose
+# edge is still slow gets a buffer of its own.
+set sram_pin_buffers 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $sram_pin_slew_limit} {
+            set box [$iterm getBBox]
+            insert_buffer -buffer_cell $sram_pin_buffer -load_pins $pin \
+                -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+                -buffer_name sram_pin_buffer
+            incr sram_pin_buffers
+        }
+    }
+}
+record closure sram_pin_buffers $sram_pin_buffers
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $closure_hold_margin -max_buffer_percent 2
 set_dont_use $hold_cells

@@ -33,15 +33,30 @@ estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock_balance.tcl
 
-# A falling spi_sck edge leaves the input pad about 2 ns after a rising one
-# at the slow corner, so the falling-edge SPI registers see their edge some
-# 3 ns after the rising-edge ones, and the MOSI register lies 1.7 ns ahead
-# of the mean. Delay cells go in front of every branch of the SPI tree that
-# does not lead to the falling-edge multiplexer. That brings the rising-edge
-# registers towards the falling-edge ones in the functional mode, and
-# towards the core_clk registers in shift, where they were early too.
+# The tree builder hangs the falling-edge multiplexer and its inverter on
+# leaves of the SPI tree, so that the falling-edge registers sit a whole
+# tree deeper than the rising-edge ones. Both move to the tree's root.
+set spi_root_cell [[block] findInst [lindex [split $spi_clock_mux_output /] 0]]
+set spi_root_net [[$spi_root_cell findITerm [lindex [split $spi_clock_mux_output /] 1]] getNet]
+set spi_fall_cell [[block] findInst [lindex [split [lindex $spi_fall_mux_inputs 0] /] 0]]
+set spi_inverting [$spi_fall_cell findITerm [lindex [split [lindex $spi_fall_mux_inputs 0] /] 1]]
+set spi_inverter [[[$spi_inverting getNet] getFirstOutput] getInst]
+if {![string match sg13g2_inv_* [[$spi_inverter getMaster] getName]]} {
+    fail "[$spi_inverter getName] drives the inverting input of the falling-edge multiplexer"
+}
+foreach iterm [list [$spi_inverter findITerm A] [$spi_fall_cell findITerm [lindex [split [lindex $spi_fall_mux_inputs 1] /] 1]]] {
+    $iterm disconnect
+    $iterm connect $spi_root_net
+}
+estimate_parasitics -placement
+
+# A falling spi_sck edge leaves the input pad 1.95 ns after a rising one at
+# the slow corner, so the falling-edge SPI registers still see their edge
+# well after the rising-edge ones. Delay cells go in front of every branch
+# of the SPI tree that does not lead to the falling-edge multiplexer. More
+# would put the rising-edge registers late against core_clk in shift.
 lassign [split $spi_clock_mux_output /] spi_root_inst spi_root_pin
-set spi_fall_inst [[block] findInst [lindex [split [lindex $spi_fall_mux_inputs 0] /] 0]]
+set spi_fall_inst $spi_fall_cell
 set spi_path {}
 foreach name $spi_fall_mux_inputs {
     set net [[$spi_fall_inst findITerm [lindex [split $name /] 1]] getNet]

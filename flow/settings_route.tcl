@@ -31,11 +31,11 @@ set frame_reset_delay_cells 8
 set fixed_delay_cells      {frame_reset_delay*}
 
 # Delay in front of the rising-edge SPI registers, below the SPI clock
-# multiplexer (about 1 ns at the slow corner)
+# multiplexer (about 0.5 ns at the slow corner)
 set spi_clock_mux_output   u_core.u_spi_clock_mux.u_cell/X
 set spi_fall_mux_inputs    {u_core.u_spi.u_fall_clock_mux.u_cell/A0 u_core.u_spi.u_fall_clock_mux.u_cell/A1}
 set spi_rise_delay_cell    sg13g2_dlygate4sd1_1
-set spi_rise_delay_cells   4
+set spi_rise_delay_cells   2
 
 # SRAM clock pins lead the mean core_clk register arrival by this much (ns)
 set sram_clock_lead_min    0.3

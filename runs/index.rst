@@ -36,6 +36,15 @@ T13 delay chains kept in repair    cts     -0.745    -5.212    +0.075     --    
 T14 chain on the spi_cs_n input    cts     -0.662    -18.54    +0.075     0         42,361     --    739,573       bc9a075
 T15 routed, GDS, first sign-off    final   +0.574    0.000     -0.145     0         42,361     0     739,573       ad3dd42 [6]_
 T16 closure stage                  final   -0.376    -8.199    -0.108     0         42,361     18    739,573       9683734 [6]_
+T17 shift inputs at 16 ns, SPI blk cts     -2.912    --        --         --        42,361     --    739,573       59e4b70 [7]_
+T18 scan leg of SPI mux cut        cts     -0.852    -9.742    +0.089     --        42,361     --    739,573       59e4b70 [7]_
+T19 keep-out rounded up            cts     -2.701    -6.708    +0.087     --        42,361     --    739,573       59e4b70
+T20 delay at the SPI tree root     cts     -2.701    -6.708    +0.087     --        42,361     --    739,573       e9464b3 [8]_
+T21 delay on SPI rising branches   cts     --        --        --         --        42,361     --    739,573       e9464b3 [8]_
+T22 no kept placement buffers      place   -8.512    -685.7    -0.273     --        42,361     --    739,573       e9464b3 [8]_
+T23 improve_placement              grt     -2.690    -6.797    +0.088     failed    42,361     --    739,573       e9464b3 [8]_
+T24 density 0.45, padding          final   -2.017    -23.67    +0.023     0         42,361     3     739,573       2096564 [6]_
+T25 SPI fall branch at the root    final   -0.976    -6.916    +0.031     0         42,361     --    739,573       see [9]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -47,7 +56,17 @@ T16 closure stage                  final   -0.376    -8.199    -0.108     0     
 .. [4] Working tree between 5874ff2 and 83d01df, which holds the change.
 .. [6] Sign-off figures of the full run: worst of setup and recovery at the
    slow corner, hold at the fast corner; DRC counts the sign-off deck's
-   markers (T16: density only). T15's DRC run was cut off with its machine.
+   markers (T16 and T24: density only). T15's DRC run was cut off with its machine.
+.. [7] Working tree between 71f3f72 and the commit named. T17 to T21
+   were stopped at the stage that decided them (runs/r08_closure_pass.rst);
+   their figures are the flow's, after the clock tree stage. T23 stopped
+   in global routing on GRT-0232.
+.. [8] Working tree between 59e4b70 and the commit named. T21 stopped in
+   the clock tree stage on a script error; T22 was dropped at placement.
+.. [9] Flow from the clock tree stage on T24's placement in a scratch
+   build, to GDS, without a sign-off run; the flow's own timing on its
+   extraction. The commit after 2096564 that holds the SPI root taps and
+   the SRAM pin buffers.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.
@@ -61,3 +80,4 @@ The records below give the cause and the fix of each decision.
 - `r05_core_paths.rst`: the load and peak-search paths that placement varied across zero (T6 to T9).
 - `r06_clock_trees.rst`: clock tree balancing, SRAM clock taps and the delay chains at the pads (T10 to T14).
 - `r07_first_full_pass.rst`: routing, GDS, the closure stage and the full sign-off runs (T15, T16).
+- `r08_closure_pass.rst`: shift input delays, the SPI block and tree, placement density and the full sign-off run T24 (T17 to T24).
