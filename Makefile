@@ -34,6 +34,7 @@ help:
 	@echo "                    the project's own checks of the routed chip, one at a time"
 	@echo "make congestion     global routing estimate of the placed design"
 	@echo "make cell-audit     cells and area by class and stage, and by unit"
+	@echo "make eco            second-peak ECO on the frozen database (draft, see README)"
 	@echo "make redo-STAGE     run STAGE again, and everything after it"
 	@echo "BUILD_DIR, DESIGN_JSON, SDC_FILES, LANES, THREADS and OVERRIDES (a settings file) may be set."
 
@@ -324,3 +325,75 @@ ci-layout: place check-place early
 
 ci:
 	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+# ===========================================================================
+# Second-peak ECO on the frozen chip (outside CI)
+# ===========================================================================
+
+.PHONY: eco eco-netlist eco-timing eco-scan-shift eco-signoff
+
+ECO         := $(B)/eco
+ECO_THREADS ?= 4
+ECO_ENV     := FLOW_DIR=$(ROOT)/flow STAGE_DIR=$(ECO) THREADS=$(ECO_THREADS) LANES=$(LANES) \
+               DESIGN_JSON=$(ECO)/design.json SDC_FILES="$(abspath $(SDC_FILES))" TMPDIR=/tmp \
+               FLOW_OVERRIDES=$(abspath $(OVERRIDES))
+
+# Patched sources, their design description and their netlist, by the
+# frozen flow's own synthesis script
+$(ECO)/synth.v: $(wildcard rtl/*.sv tb/*.sv eco/*.patch) $(DESIGN_JSON) flow/synth.tcl flow/settings.tcl \
+                scripts/apply_eco.sh scripts/eco_design.py
+	@echo "== eco netlist (LANES=$(LANES))"
+	@mkdir -p $(ECO)/logs
+	@scripts/apply_eco.sh $(ECO) > $(ECO)/logs/apply_eco.log
+	@python3 scripts/eco_design.py $(abspath $(DESIGN_JSON)) $(ECO)
+	@cd $(ECO) && $(ECO_ENV) yosys -q -l logs/synth.log -c $(ROOT)/flow/synth.tcl >/dev/null \
+	    || { rm -f $(ECO)/synth.v; tail -20 $(ECO)/logs/synth.log; exit 1; }
+
+eco-netlist: $(ECO)/synth.v
+
+# The frozen chip, its parasitics and its chains as the ECO's start
+$(ECO)/frozen.odb: $(B)/final.timing
+	@mkdir -p $(ECO)/logs
+	@cp $(FINAL)/antthrush.spef $(ECO)/frozen.spef
+	@cp $(B)/stitch.chains $(ECO)/frozen.chains
+	@cp $(FINAL)/antthrush.odb $(ECO)/frozen.partial.odb && mv $(ECO)/frozen.partial.odb $@
+
+# ECO stages: name, previous checkpoint, extra inputs
+define eco_stage
+$(ECO)/$(1).odb: $(ECO)/$(2) flow/$(1).tcl flow/common.tcl flow/settings.tcl flow/settings_route.tcl $(3)
+	@echo "== $(1)"
+	@rm -f $(ECO)/$(1).figures
+	@cd $(ECO) && $(ECO_ENV) openroad -no_init -exit $(ROOT)/flow/$(1).tcl > logs/$(1).log 2>&1 \
+	    || { rm -f $(ECO)/$(1).odb; tail -20 $(ECO)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_stage,eco_patch,frozen.odb,$(ECO)/synth.v scripts/eco_netlist.py flow/settings_closure.tcl $(SDC_FILES)))
+$(eval $(call eco_stage,eco_route,eco_patch.odb,))
+$(eval $(call eco_stage,eco_final,eco_route.odb,$(SDC_FILES)))
+
+# Streamed layout of the ECO database, as for the frozen chip
+$(ECO)/final/antthrush.gds: $(ECO)/eco_final.odb scripts/gds.py flow/gds_fill.toml
+	@echo "== eco gds"
+	@$(PYTHON_EXE) scripts/gds.py --def $(ECO)/final/antthrush.def --fill flow/gds_fill.toml \
+	    --out $(ECO)/final/partial.gds > $(ECO)/logs/gds.log 2>&1 \
+	    || { tail -20 $(ECO)/logs/gds.log; rm -f $(ECO)/final/partial.gds; exit 1; }
+	@mv $(ECO)/final/partial.gds $@
+
+eco: $(ECO)/final/antthrush.gds
+
+# Timing of the ECO database in each mode, on its extracted parasitics
+eco-timing: $(ECO)/eco_final.odb
+	@for pair in $(MODE_SDC); do \
+	    mode=$${pair%%=*}; sdc=$${pair#*=}; echo "== eco timing $$mode"; \
+	    rm -f $(ECO)/eco_final.$$mode.figures; \
+	    (cd $(ECO) && $(ECO_ENV) TIMING_STAGE=eco_final TIMING_MODE=$$mode TIMING_SDC=$$sdc \
+	        TIMING_SPEF=$(ECO)/final/antthrush.spef \
+	        openroad -no_init -exit $(ROOT)/flow/timing.tcl > logs/timing.$$mode.log 2>&1) \
+	        || { tail -20 $(ECO)/logs/timing.$$mode.log; exit 1; }; \
+	done
+
+eco-scan-shift: $(ECO)/eco_final.odb
+	@python3 scripts/scan_shift.py $(ECO)/final/antthrush.v $(ECO)/eco.chains $(ECO)/scan_shift
+
+eco-signoff: eco
+	signoff run signoff/antthrush_eco.toml -D flow=$(B) -D eco=$(ECO) -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/antthrush_eco

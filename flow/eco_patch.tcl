@@ -1,0 +1,808 @@
+# ---------------------------------------------------------------------------
+# eco_patch.tcl : second-peak logic patched into the frozen database
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/settings_closure.tcl
+
+load_checkpoint frozen
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Standard cells of the frozen database, fillers aside, with their places
+set frozen_cells {}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && ![string match sg13g2_fill* [$master getName]]} {
+        dict set frozen_cells [$inst getName] [list [$master getName] [$inst getOrigin] [$inst getOrient]]
+    }
+}
+
+# ===========================================================================
+# Timing of the frozen database
+# ===========================================================================
+
+if {[file exists $build_dir/frozen.spef]} {
+    read_spef $build_dir/frozen.spef
+} else {
+    estimate_parasitics -placement
+}
+record eco_patch setup_wns_frozen_ns [format %.3f [sta::worst_slack -max -corner slow]]
+record eco_patch hold_wns_frozen_ns  [format %.3f [sta::worst_slack -min -corner fast]]
+
+# ===========================================================================
+# Procedures
+# ===========================================================================
+
+# Pins of every net, with their cell's master and place
+proc net_pins {} {
+    set pins {}
+    foreach net [[block] getNets] {
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Database names escape the brackets of bus bits
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf_\d+|dlygate\w+)$} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# A logic cell whose outputs all lost their loads goes, and then the cells
+# behind it that this leaves without loads
+proc sweep {names} {
+    global antenna_diode
+    set removed 0
+    while {[llength $names] > 0} {
+        set net [[block] findNet [lindex $names end]]
+        set names [lrange $names 0 end-1]
+        if {$net eq "NULL" || [load_count $net] > 0 || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![[$inst getMaster] isCore] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|fill|decap)} $master]
+            || $master eq $antenna_diode || [$inst isDoNotTouch]} {
+            continue
+        }
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [load_count [$iterm getNet]] > 0} {
+                set loaded 1
+            }
+        }
+        if {$loaded} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other ne "NULL" && [$iterm isInputSignal] && [$other getSigType] eq "SIGNAL"} {
+                lappend names [$other getName]
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output [$iterm getNet]
+                $iterm disconnect
+                odb::dbNet_destroy $output
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    return $removed
+}
+
+# Clock net a number of buffers above a clock pin's net, and the buffers
+# passed on the way
+proc clock_tap {net levels} {
+    set passed {}
+    while {[llength $passed] < $levels} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            break
+        }
+        lappend passed [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [list $net $passed]
+}
+
+# First cell above a clock net that is not a buffer
+proc clock_top {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            return $driver
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# First cell above a clock net that is not a buffer or a clock gate
+proc clock_root {net} {
+    while {1} {
+        set driver [clock_top $net]
+        if {$driver eq "" || ![string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
+            return $driver
+        }
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+}
+
+# Instances in rows of bands, west to east and back, cut into groups
+proc groups_by_place {insts size band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [inst_center $inst] x y
+        set row [expr {int($y / $band)}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    set ordered [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+    set groups {}
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+        lappend groups [lrange $ordered $first [expr {$first + $size - 1}]]
+    }
+    return $groups
+}
+
+# Only the listed cells may move in legalization
+proc legalize {movable {improve 0}} {
+    global legalize_displacement
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst $movable {
+        $inst setPlacementStatus PLACED
+    }
+    connect_supplies
+    detailed_placement -max_displacement $legalize_displacement
+    if {$improve} {
+        improve_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] \
+        [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
+    $inst setPlacementStatus PLACED
+}
+
+# ===========================================================================
+# Netlist comparison
+# ===========================================================================
+
+remove_fillers
+global_route -start_incremental
+set pins_before [net_pins]
+
+set frozen_netlist $build_dir/frozen.v
+write_verilog -remove_cells [concat $filler_cells [list $antenna_diode]] $frozen_netlist
+
+set liberty {}
+lassign $corner_suffix(slow) cell_suffix io_suffix sram_suffix
+lappend liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib $platform_dir/lib/sg13g2_io_$io_suffix.lib
+foreach master $sram_masters {
+    lappend liberty $platform_dir/lib/${master}_$sram_suffix.lib
+}
+
+# The stitch stage rewired the scan_out pads' inputs, which the new
+# netlist still ties low
+set kept {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend kept [string map {\\ ""} [[port_pad scan_out\[$chain\]] getName]]
+}
+
+set patch_file $build_dir/eco_patch.txt
+if {[catch {exec python3 [file dirname $::env(FLOW_DIR)]/scripts/eco_netlist.py --frozen $frozen_netlist \
+        --new $build_dir/synth.v --liberty {*}$liberty --keep {*}$kept --out $patch_file >@ stdout} message]} {
+    fail "netlist comparison: $message"
+}
+
+# ===========================================================================
+# Patch
+# ===========================================================================
+
+set inst_by_name {}
+foreach inst [[block] getInsts] {
+    dict set inst_by_name [string map {\\ ""} [$inst getName]] $inst
+}
+set net_by_name {}
+foreach net [[block] getNets] {
+    dict set net_by_name [string map {\\ ""} [$net getName]] $net
+}
+
+set new_cells {}
+set new_registers {}
+set old_nets {}
+set new_loads {}
+set clock_reference {}
+set gated_registers {}
+set handle [open $patch_file]
+foreach line [split [read $handle] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line kind name value target
+    switch $kind {
+        net {
+            dict set net_by_name $name [odb::dbNet_create [block] [db_name $name]]
+        }
+        cell - register {
+            if {$kind eq "register" && [dict exists $scan_flop_map $value]} {
+                set value [dict get $scan_flop_map $value]
+            }
+            set master [[ord::get_db] findMaster $value]
+            if {$master eq "NULL"} {
+                fail "no master $value for $name"
+            }
+            set inst [odb::dbInst_create [block] $master [db_name $name]]
+            dict set inst_by_name $name $inst
+            lappend new_cells $inst
+            if {$kind eq "register"} {
+                lappend new_registers $inst
+            }
+        }
+        connect {
+            set inst [dict get $inst_by_name $name]
+            set iterm [$inst findITerm $value]
+            if {$iterm eq "NULL"} {
+                fail "no pin $value on $name"
+            }
+            set net [dict get $net_by_name $target]
+            if {[$iterm getNet] ne "NULL"} {
+                lappend old_nets [[$iterm getNet] getName]
+                $iterm disconnect
+            }
+            $iterm connect $net
+            if {[$iterm isInputSignal] && $inst ni $new_cells} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                dict lappend new_loads [$net getName] $iterm
+            }
+        }
+        clock {
+            dict set clock_reference [dict get $inst_by_name $name] [dict get $inst_by_name $value]
+        }
+        gated {
+            dict lappend gated_registers [dict get $inst_by_name $value] [dict get $inst_by_name $name]
+        }
+        remove {
+            set inst [dict get $inst_by_name $name]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
+                    lappend old_nets [[$iterm getNet] getName]
+                }
+            }
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+close $handle
+record eco_patch cells_patched     [llength $new_cells]
+record eco_patch registers_added   [llength $new_registers]
+
+set new_flops {}
+foreach inst $new_registers {
+    if {[[$inst getMaster] getName] in [dict values $scan_flop_map]} {
+        lappend new_flops $inst
+    }
+}
+
+# Existing nets that take many new loads pass them to a buffer of their
+# own, so that repair buffers the new loads without rewiring the old.
+set fanout_buffers {}
+dict for {name iterms} $new_loads {
+    set net [[block] findNet $name]
+    if {[llength $iterms] <= 8 || [driver_of $net] eq "" && [llength [$net getBTerms]] == 0} {
+        continue
+    }
+    set old_loads [expr {[load_count $net] - [llength $iterms]}]
+    if {$old_loads == 0} {
+        continue
+    }
+    set index [llength $fanout_buffers]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_4] eco_fanout_$index]
+    set output [odb::dbNet_create [block] eco_fanout_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lappend fanout_buffers $buffer
+    lappend new_cells $buffer
+}
+record eco_patch fanout_buffers [llength $fanout_buffers]
+
+record eco_patch cells_swept [sweep [lsort -unique $old_nets]]
+
+# ===========================================================================
+# Placement of the new cells
+# ===========================================================================
+
+# The ECO area is the placement blockage of its planned size
+set eco_area ""
+foreach blockage [[block] getBlockages] {
+    set box [$blockage getBBox]
+    set width  [microns [expr {[$box xMax] - [$box xMin]}]]
+    set height [microns [expr {[$box yMax] - [$box yMin]}]]
+    if {abs($width - $eco_area_length) < 1.0 && abs($height - $eco_area_depth) < 1.0} {
+        set eco_area [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        odb::dbBlockage_destroy $blockage
+        break
+    }
+}
+if {$eco_area eq ""} {
+    fail "no placement blockage of $eco_area_length x $eco_area_depth um for the ECO area"
+}
+record eco_patch eco_area_box [join [lmap value $eco_area {format %.2f $value}] ,]
+lassign $eco_area area_x0 area_y0 area_x1 area_y1
+
+# Each new cell starts at the mean place of the cells it connects to,
+# existing cells held, and is then drawn into the ECO area, which the
+# legalizer fills from the inside out. Nets of more than 24 pins pull
+# nothing.
+set is_new {}
+foreach inst $new_cells {
+    dict set is_new $inst 1
+}
+set neighbours {}
+foreach inst $new_cells {
+    set others {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend others [$other getInst]
+            }
+        }
+    }
+    dict set neighbours $inst $others
+}
+set centre_x [expr {($area_x0 + $area_x1) / 2}]
+set centre_y [expr {($area_y0 + $area_y1) / 2}]
+foreach inst [[block] getInsts] {
+    if {[dict exists $is_new $inst]} {
+        set position($inst) [list $centre_x $centre_y]
+    } elseif {[$inst isPlaced]} {
+        set position($inst) [inst_center $inst]
+    }
+}
+for {set pass 0} {$pass < 12} {incr pass} {
+    foreach inst $new_cells {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach other [dict get $neighbours $inst] {
+            if {[info exists position($other)]} {
+                lassign $position($other) x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            set position($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+}
+foreach inst $new_cells {
+    lassign $position($inst) x y
+    place_at $inst [expr {min(max($x, $area_x0 + 5), $area_x1 - 5)}] [expr {min(max($y, $area_y0 + 5), $area_y1 - 5)}]
+}
+legalize $new_cells 1
+
+set inside 0
+foreach inst $new_cells {
+    lassign [inst_center $inst] x y
+    if {$x >= $area_x0 && $x <= $area_x1 && $y >= $area_y0 && $y <= $area_y1} {
+        incr inside
+    }
+}
+record eco_patch cells_in_eco_area $inside
+
+# ===========================================================================
+# Clock
+# ===========================================================================
+
+# A tree of new buffers from a clock net to the clock pins of the sinks,
+# eight loads to a buffer as at the tree's leaves, each buffer at the mean
+# place of its loads. Returns the number of levels.
+proc build_tree {sinks tap name} {
+    global cts_cluster_size cts_root_buffer clock_buffers
+    set loads [lmap inst $sinks {$inst findITerm CLK}]
+    set level 0
+    while {1} {
+        set iterm_of {}
+        foreach iterm $loads {
+            dict set iterm_of [$iterm getInst] $iterm
+        }
+        set next {}
+        set group_index 0
+        foreach group [groups_by_place [dict keys $iterm_of] $cts_cluster_size 20.0] {
+            set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_root_buffer] ${name}_${level}_$group_index]
+            set net [odb::dbNet_create [block] ${name}_${level}_${group_index}_net]
+            $net setSigType CLOCK
+            [$buffer findITerm X] connect $net
+            foreach inst $group {
+                [dict get $iterm_of $inst] connect $net
+            }
+            place_at $buffer {*}[centroid $group]
+            lappend clock_buffers $buffer
+            lappend next [$buffer findITerm A]
+            incr group_index
+        }
+        set loads $next
+        incr level
+        if {[llength $loads] == 1} {
+            break
+        }
+    }
+    [lindex $loads 0] connect $tap
+    return $level
+}
+
+# Levels of a tree for a number of sinks
+proc tree_levels {count} {
+    global cts_cluster_size
+    set levels 1
+    while {$count > $cts_cluster_size} {
+        set count [expr {($count + $cts_cluster_size - 1) / $cts_cluster_size}]
+        incr levels
+    }
+    return $levels
+}
+
+# Registers behind a new clock gate get a tree below it. The gates, and new
+# registers without one, hang on the tree of a reference register on the
+# same clock, as many buffers up as the new path has stages, so that both
+# see the same number of cells: a gate and its tree count as two more.
+set clock_buffers {}
+set gate_index 0
+dict for {gate registers} $gated_registers {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create [block] eco_gated_clock_$gate_index]
+        [$gate findITerm GCLK] connect $output
+    }
+    $output setSigType CLOCK
+    build_tree $registers $output eco_gated_clock_$gate_index
+    incr gate_index
+}
+
+set by_top {}
+dict for {inst reference} $clock_reference {
+    set top [clock_top [[$reference findITerm CLK] getNet]]
+    dict lappend by_top [$top getInst] [list $inst $reference]
+}
+set tree_index 0
+dict for {top pairs} $by_top {
+    set sinks [lmap pair $pairs {lindex $pair 0}]
+    set reference [lindex [lindex $pairs 0] 1]
+    set stages [tree_levels [llength $sinks]]
+    if {[dict exists $gated_registers [lindex $sinks 0]]} {
+        incr stages 2
+    }
+    lassign [clock_tap [[$reference findITerm CLK] getNet] $stages] tap passed
+    set levels [build_tree $sinks $tap eco_clock_$tree_index]
+    puts "clock tree $tree_index: [llength $sinks] sinks, $levels levels, on [$tap getName]"
+    incr tree_index
+}
+legalize $clock_buffers
+record eco_patch clock_buffers [llength $clock_buffers]
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+
+# Flops of a chain in order, from its scan_in pad through buffers, scan
+# data pins and lockup latches
+proc chain_flops {chain} {
+    set flops {}
+    set net [pad_core_net scan_in\[$chain\]]
+    while {$net ne "NULL"} {
+        set next "NULL"
+        set nets [list $net]
+        while {[llength $nets] > 0 && $next eq "NULL"} {
+            set current [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {$pin eq "SCD"} {
+                    lappend flops $inst
+                    set next [[$inst findITerm Q] getNet]
+                    break
+                }
+                if {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+                    set next [[$inst findITerm Q] getNet]
+                    break
+                }
+                if {[is_buffer $inst]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set net $next
+    }
+    return $flops
+}
+
+# The new flops join the four chains in equal parts, each part between
+# two neighbouring flops of the main clock tree's body of its chain.
+set scan_enable [pad_core_net scan_en]
+set enable_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_4] eco_scan_enable]
+set enable_net [odb::dbNet_create [block] eco_scan_enable_net]
+[$enable_buffer findITerm A] connect $scan_enable
+[$enable_buffer findITerm X] connect $enable_net
+foreach inst $new_flops {
+    [$inst findITerm SCE] connect $enable_net
+}
+place_at $enable_buffer {*}[centroid $new_flops]
+legalize [list $enable_buffer]
+lappend new_cells $enable_buffer
+
+set chain_lengths {}
+set handle [open $build_dir/frozen.chains]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^chain (\d+)\s+length\s+(\d+)\s+trees (.*)$} $line -> chain length trees]} {
+        dict set chain_lengths $chain [list $length $trees]
+    }
+}
+close $handle
+
+set main_top ""
+if {[llength $new_flops] > 0} {
+    set main_top [clock_root [[[lindex $new_flops 0] findITerm CLK] getNet]]
+}
+set ordered [concat {*}[groups_by_place $new_flops 1 20.0]]
+set part [expr {int(ceil([llength $ordered] / double($scan_chains)))}]
+for {set chain 0} {$chain < $scan_chains && [llength $ordered] > 0} {incr chain} {
+    set members [lrange $ordered [expr {$chain * $part}] [expr {($chain + 1) * $part - 1}]]
+    if {[llength $members] == 0} {
+        continue
+    }
+    lassign [inst_center [lindex $members 0]] first_x first_y
+    set flops [chain_flops $chain]
+    set best ""
+    for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+        set flop [lindex $flops $index]
+        set next [lindex $flops [expr {$index + 1}]]
+        if {[clock_root [[$flop findITerm CLK] getNet]] ne $main_top || [clock_root [[$next findITerm CLK] getNet]] ne $main_top} {
+            continue
+        }
+        lassign [inst_center $flop] x y
+        set distance [expr {abs($x - $first_x) + abs($y - $first_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $next
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        fail "chain $chain has no two neighbouring flops on the new flops' clock"
+    }
+    set scan_input [$best findITerm SCD]
+    set previous [$scan_input getNet]
+    $scan_input disconnect
+    foreach inst $members {
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    $scan_input connect $previous
+    lassign [dict get $chain_lengths $chain] length trees
+    dict set chain_lengths $chain [list [expr {$length + [llength $members]}] $trees]
+    puts "chain $chain: [llength $members] flops ahead of [$best getName]"
+}
+
+set handle [open $build_dir/eco.chains w]
+dict for {chain entry} $chain_lengths {
+    lassign $entry length trees
+    puts $handle [format "chain %d  length %5d  trees %s" $chain $length $trees]
+}
+close $handle
+
+# ===========================================================================
+# Repair within the change
+# ===========================================================================
+
+# Cells and nets that the patch left alone are held for the repairs: only
+# new cells, the cells on changed nets and the changed nets may change. The
+# resizer buffers no net with a held load, so every cell on a changed net
+# stays free.
+set pins_patched [net_pins]
+set changed_nets {}
+dict for {name pins} $pins_patched {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set changed_nets $name 1
+    }
+}
+set free {}
+foreach inst $new_cells {
+    dict set free $inst 1
+}
+dict for {name value} $changed_nets {
+    foreach iterm [[[block] findNet $name] getITerms] {
+        dict set free [$iterm getInst] 1
+    }
+}
+set held_insts {}
+foreach inst [[block] getInsts] {
+    if {![dict exists $free $inst] && ![$inst isDoNotTouch] && [[$inst getMaster] isCore]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+set held_nets {}
+foreach net [[block] getNets] {
+    if {![dict exists $changed_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+
+set held {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set held [$inst getName] [[$inst getMaster] getName]
+    }
+}
+
+estimate_parasitics -placement
+record eco_patch setup_wns_patched_ns [format %.3f [sta::worst_slack -max -corner slow]]
+record eco_patch hold_wns_patched_ns  [format %.3f [sta::worst_slack -min -corner fast]]
+
+# Pin swaps and buffer removal would rewire held nets, so setup repair
+# only sizes and buffers.
+set_dont_touch [get_cells $fixed_delay_cells]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $closure_setup_margin -repair_tns 100 -max_passes 5 \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+unset_dont_touch [get_cells $fixed_delay_cells]
+report_checks -path_delay max -scenes slow -digits 3
+
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $closure_hold_margin -max_buffer_percent 2
+set_dont_use $hold_cells
+
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# Cells that the repairs added or resized are legalized, the rest held
+set movable {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $held $name] || [dict get $held $name] ne [[$inst getMaster] getName]} {
+        lappend movable $inst
+    }
+}
+legalize $movable
+
+# ===========================================================================
+# Global routing of the changed nets
+# ===========================================================================
+
+set pins_after [net_pins]
+set rerouted 0
+dict for {name pins} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+        continue
+    }
+    set wire [[[block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+record eco_patch rerouted_nets $rerouted
+
+global_route -end_incremental -congestion_report_file $build_dir/eco_patch.congestion.rpt
+estimate_parasitics -global_routing
+record eco_patch setup_wns_slow_ns [format %.3f [sta::worst_slack -max -corner slow]]
+record eco_patch hold_wns_fast_ns  [format %.3f [sta::worst_slack -min -corner fast]]
+
+# Fillers and the check take the rows without the placement padding, as
+# in the routing stage
+set_placement_padding -global -left 0 -right 0
+filler_placement $filler_cells
+connect_supplies
+check_placement -verbose
+
+# ===========================================================================
+# Cells against the frozen database
+# ===========================================================================
+
+set added 0
+set resized 0
+set moved 0
+set now {}
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isCore] || [string match sg13g2_fill* $master]} {
+        continue
+    }
+    set name [$inst getName]
+    dict set now $name 1
+    if {![dict exists $frozen_cells $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $frozen_cells $name] old_master old_origin old_orient
+    if {$old_master ne $master} {
+        incr resized
+    } elseif {$old_origin ne [$inst getOrigin] || $old_orient ne [$inst getOrient]} {
+        incr moved
+    }
+}
+set handle [open $build_dir/eco_removed.txt w]
+set removed 0
+dict for {name entry} $frozen_cells {
+    if {![dict exists $now $name]} {
+        puts $handle [string map {\\ ""} $name]
+        incr removed
+    }
+}
+close $handle
+record eco_patch frozen_cells  [dict size $frozen_cells]
+record eco_patch cells_added   $added
+record eco_patch cells_removed $removed
+record eco_patch cells_resized $resized
+record eco_patch cells_moved   $moved
+record eco_patch moved_pct     [format %.2f [expr {100.0 * ($moved + $resized) / [dict size $frozen_cells]}]]
+
+save_checkpoint eco_patch
