@@ -45,7 +45,7 @@ help:
 # Implementation flow
 # ===========================================================================
 
-FLOW_STAGES := synth scan floorplan macros blockages pdn gplace stitch place cts grt route closure final
+FLOW_STAGES := synth scan floorplan macros blockages pdn gplace stitch place cts grt route closure sizing final
 B           := $(BUILD_DIR)
 KEY         := cd $(ROOT) && python3 scripts/stage_key.py
 TOOLS       := $(shell (yosys -V; openroad -version) 2>/dev/null | md5sum | cut -c1-16)
@@ -140,16 +140,23 @@ final: $(B)/final.timing
 $(eval $(call openroad_stage,cts,place.odb,flow/settings_route.tcl flow/clock_balance.tcl $(SDC_FILES)))
 $(eval $(call openroad_stage,grt,cts.odb,flow/settings_route.tcl $(SDC_FILES)))
 $(eval $(call openroad_stage,route,grt.odb,flow/settings_route.tcl))
-$(eval $(call openroad_stage,closure,route.odb,flow/settings_route.tcl flow/settings_closure.tcl flow/extract.tcl $(SDC_FILES)))
-$(eval $(call openroad_stage,final,closure.odb,flow/settings_route.tcl $(SDC_FILES)))
+$(eval $(call openroad_stage,closure,route.odb,flow/settings_route.tcl flow/settings_closure.tcl flow/repair.tcl flow/extract.tcl $(SDC_FILES)))
+$(eval $(call openroad_stage,sizing,closure.odb,flow/settings_route.tcl flow/settings_closure.tcl flow/settings_sizing.tcl flow/repair.tcl flow/extract.tcl $(SDC_FILES)))
+$(eval $(call openroad_stage,final,sizing.odb,flow/settings_route.tcl $(SDC_FILES)))
 
-# Parasitics of the routed database, for the closure stage
+# Parasitics of the routed database, for the closure stage, and of the
+# closure database, for the sizing stage
 $(B)/closure.odb: $(B)/route.spef
+$(B)/sizing.odb: $(B)/closure.spef
 
-$(B)/route.spef: $(B)/route.odb
-	@echo "== extract"
-	@cd $(B) && $(FLOW_ENV) openroad -no_init -exit $(ROOT)/flow/extract.tcl > logs/extract.log 2>&1 \
-	    || { rm -f $(B)/route.spef; tail -20 $(B)/logs/extract.log; exit 1; }
+define extract_stage
+$(B)/$(1).spef: $(B)/$(1).odb
+	@echo "== extract $(1)"
+	@cd $(B) && $(FLOW_ENV) EXTRACT_STAGE=$(1) openroad -no_init -exit $(ROOT)/flow/extract.tcl > logs/extract.$(1).log 2>&1 \
+	    || { rm -f $$@; tail -20 $(B)/logs/extract.$(1).log; exit 1; }
+endef
+$(eval $(call extract_stage,route))
+$(eval $(call extract_stage,closure))
 
 redo-synth:
 	@rm -f $(B)/synth.key

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/settings_closure.tcl
+source $::env(FLOW_DIR)/repair.tcl
 
 load_checkpoint route
 read_constraints
@@ -14,29 +15,9 @@ set_dont_use $closure_dont_use
 set_propagated_clock [all_clocks]
 read_corner_spef $build_dir/route.spef
 
-# Pins of every net before the repairs, with their cell's master and place,
-# to find the nets that the repairs touch, resize or move
-proc net_pins {} {
-    set pins {}
-    foreach net [[block] getNets] {
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
+# Pins of every net before the repairs, and the cells that may not move
 set pins_before [net_pins]
-
-# Only the cells that the repairs add or resize may move
-set held {}
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set held [$inst getName] [[$inst getMaster] getName]
-    }
-}
+set held [placed_masters]
 
 remove_fillers
 global_route -start_incremental
@@ -390,70 +371,6 @@ record closure removed_cells $removed
 # Placement and routing of the changes
 # ===========================================================================
 
-set locked {}
-dict for {name master} $held {
-    set inst [[block] findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
-        lappend locked $inst
-    }
-}
-set held $locked
-foreach inst $held {
-    $inst setPlacementStatus LOCKED
-}
-connect_supplies
-detailed_placement -max_displacement $legalize_displacement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The detailed wires of every net whose pins changed are taken out, so that
-# the router connects them afresh
-set pins_after [net_pins]
-set rerouted 0
-dict for {name pins} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-        continue
-    }
-    set net [[block] findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-record closure rerouted_nets $rerouted
-
-global_route -end_incremental -congestion_report_file $build_dir/closure.congestion.rpt
-filler_placement $filler_cells
-
-connect_supplies
-
-file delete -force $build_dir/closure.drc.rpt
-detailed_route -output_drc $build_dir/closure.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-
-# Rerouted nets can break an antenna ratio anew, so the rounds of the
-# routing stage follow
-antenna_rounds closure $build_dir/closure.drc.rpt
-
-# Fillers that the rows along the keep-out put into it, since its site-grid
-# edge lies inside the exact fifth of the core side
-lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set keepout_x0 [expr {$core_x1 - $keepout_fraction * ($core_x1 - $core_x0)}]
-set keepout_y0 [expr {$core_y1 - $keepout_fraction * ($core_y1 - $core_y0)}]
-set fillers_out 0
-foreach inst [[block] getInsts] {
-    if {![string match sg13g2_fill* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[microns [$box xMax]] > $keepout_x0 && [microns [$box yMax]] > $keepout_y0} {
-        odb::dbInst_destroy $inst
-        incr fillers_out
-    }
-}
-record closure keepout_fillers_removed $fillers_out
-connect_supplies
+route_repairs closure $pins_before $held
 
 save_checkpoint closure

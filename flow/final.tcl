@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_checkpoint closure
+load_checkpoint sizing
 connect_supplies
 
 set unconnected [open_supply_pins]

@@ -1,0 +1,9 @@
+# ---------------------------------------------------------------------------
+# settings_sizing.tcl : gate sizing on the closure database's extraction
+# ---------------------------------------------------------------------------
+
+# Setup repair by gate sizing alone on the extraction of the
+# closure database, aiming this far (ns) above zero, for the reroute of
+# the resized cells' nets
+set sizing_setup_margin    0.3
+set sizing_passes          10
