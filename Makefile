@@ -377,7 +377,7 @@ $(ECO)/$(1).odb: $(ECO)/$(2) flow/$(1).tcl flow/common.tcl flow/settings.tcl flo
 	    || { rm -f $(ECO)/$(1).odb; tail -20 $(ECO)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call eco_stage,eco_patch,frozen.odb,$(ECO)/synth.v scripts/eco_netlist.py flow/settings_closure.tcl $(SDC_FILES)))
+$(eval $(call eco_stage,eco_patch,frozen.odb,$(ECO)/synth.v scripts/eco_netlist.py flow/settings_closure.tcl flow/repair.tcl $(SDC_FILES)))
 $(eval $(call eco_stage,eco_route,eco_patch.odb,))
 $(eval $(call eco_stage,eco_final,eco_route.odb,$(SDC_FILES)))
 

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/settings_closure.tcl
+source $::env(FLOW_DIR)/repair.tcl
 
 load_checkpoint frozen
 read_constraints
@@ -34,19 +35,6 @@ record eco_patch hold_wns_frozen_ns  [format %.3f [sta::worst_slack -min -corner
 # Procedures
 # ===========================================================================
 
-# Pins of every net, with their cell's master and place
-proc net_pins {} {
-    set pins {}
-    foreach net [[block] getNets] {
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
 
 # Database names escape the brackets of bus bits
 proc db_name {name} {

@@ -7,3 +7,7 @@
 # the resized cells' nets
 set sizing_setup_margin    0.3
 set sizing_passes          10
+
+# Buffer in front of a gate pin over the antenna ratio: three times the
+# gate area of a two-input cell's input
+set antenna_buffer         sg13g2_buf_8

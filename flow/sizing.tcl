@@ -51,6 +51,51 @@ set held [placed_masters]
 remove_fillers
 global_route -start_incremental
 
+# ===========================================================================
+# Antenna nets of closure
+# ===========================================================================
+
+# A gate pin that closure's reroute left over the Metal2 ratio gets a
+# buffer of its own in front of it, whose larger input carries the long
+# wire. Diodes did not clear these: on run T32's closure database three
+# rounds of them, placed beside the gate, took one net from 202.35 to
+# 212.73 on Metal2.
+set antenna_report $build_dir/sizing.antenna.rpt
+file delete -force $antenna_report
+set antenna_nets [check_antennas -report_file $antenna_report]
+set antenna_pins {}
+if {$antenna_nets > 0} {
+    set handle [open $antenna_report]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+            set pin [list $inst_name $pin_name]
+        }
+        if {[string match *VIOLATED* $line] && $pin ni $antenna_pins} {
+            lappend antenna_pins $pin
+        }
+    }
+    close $handle
+}
+if {$antenna_nets > 0 && [llength $antenna_pins] == 0} {
+    fail "$antenna_report: $antenna_nets antenna nets, but no violated pin parsed"
+}
+foreach pin $antenna_pins {
+    lassign $pin inst_name pin_name
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        fail "$antenna_report: no instance $inst_name"
+    }
+    lassign [inst_center $inst] x y
+    insert_buffer -buffer_cell $antenna_buffer -load_pins [get_pins "[string map {\\ ""} $inst_name]/$pin_name"] \
+        -location [list $x $y] -buffer_name antenna_buffer
+}
+record sizing antenna_buffers [llength $antenna_pins]
+
+# ===========================================================================
+# Sizing and hold repair
+# ===========================================================================
+
+
 set_dont_touch [get_cells $fixed_delay_cells]
 repair_timing -setup -setup_margin $sizing_setup_margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_passes $sizing_passes
