@@ -90,6 +90,11 @@ if {$::env(CHECK_LAYOUT)} {
     }
 
     # Cells on macros and every other overlap are the legalizer's check.
+    # The routed database is checked without the placement padding, which
+    # the repairs after routing legalize their cells without.
+    if {$::env(CHECK_STAGE) ne "place"} {
+        set_placement_padding -global -left 0 -right 0
+    }
     if {[catch {check_placement} message]} {
         lappend problems "check_placement: $message"
     }

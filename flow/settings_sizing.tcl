@@ -11,3 +11,9 @@ set sizing_passes          10
 # Buffer in front of a gate pin over the antenna ratio: three times the
 # gate area of a two-input cell's input
 set antenna_buffer         sg13g2_buf_8
+
+# Buffer behind a gate at its largest size on a path under the margin that
+# drives more than sizing_buffer_wire_cap (pF, slow corner) of wire
+set sizing_buffer          sg13g2_buf_4
+set sizing_buffer_wire_cap 0.025
+set sizing_buffer_max      20

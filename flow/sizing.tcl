@@ -95,10 +95,14 @@ record sizing antenna_buffers [llength $antenna_pins]
 # Sizing and hold repair
 # ===========================================================================
 
+proc size_up {} {
+    global sizing_setup_margin sizing_passes
+    repair_timing -setup -setup_margin $sizing_setup_margin -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_passes $sizing_passes
+}
 
 set_dont_touch [get_cells $fixed_delay_cells]
-repair_timing -setup -setup_margin $sizing_setup_margin -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_passes $sizing_passes
+size_up
 
 set resized 0
 dict for {name master} $held {
@@ -108,6 +112,117 @@ dict for {name master} $held {
     }
 }
 record sizing resized_cells $resized
+
+# ===========================================================================
+# Buffers behind weak drivers
+# ===========================================================================
+
+# A gate at its largest size that drives a long wire on a path still under
+# the margin gets a buffer beside it, which takes over the wire. A copy of
+# the extraction hangs the wire's parasitics on the buffer's output, so
+# that the view fits every net but the short new ones between gate and
+# buffer. On run T36's closure database sizing alone stopped at -0.118 ns,
+# with a sg13g2_xor2_1 and a sg13g2_nand4_1 driving 49 and 39 fF of wire
+# for 1.59 ns on the worst path.
+set drive_sizes {}
+foreach cell [get_lib_cells */sg13g2_*] {
+    set name [get_name $cell]
+    if {[regexp {^(.*)_(\d+)$} $name -> base size]} {
+        dict lappend drive_sizes $base $size
+    }
+}
+proc largest_size {master} {
+    global drive_sizes
+    if {![regexp {^(.*)_(\d+)$} $master -> base size]} {
+        return 1
+    }
+    return [expr {$size >= [tcl::mathfunc::max {*}[dict get $drive_sizes $base]]}]
+}
+
+set weak_pins {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+                  -slack_max $sizing_setup_margin] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || $master in $sram_masters || ![largest_size $master]} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        if {[$net wire_capacitance [sta::cmd_scene] max] * 1e12 > $sizing_buffer_wire_cap
+            && [get_full_name $pin] ni $weak_pins} {
+            lappend weak_pins [get_full_name $pin]
+        }
+    }
+}
+set weak_pins [lrange $weak_pins 0 [expr {$sizing_buffer_max - 1}]]
+
+# SPEF names of the extraction, without their escapes
+proc spef_names {text} {
+    set names {}
+    set start [string first "*NAME_MAP" $text]
+    set end [string first "*PORTS" $text]
+    foreach line [split [string range $text $start $end] \n] {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+            dict set names [string map {\\ ""} $name] $index
+        }
+    }
+    return $names
+}
+
+set buffered {}
+if {[llength $weak_pins] > 0} {
+    set before [report_figure {report_worst_slack -max -digits 3} {worst slack max}]
+    set handle [open $build_dir/closure.spef]
+    set spef [read $handle]
+    close $handle
+    set spef_index [spef_names $spef]
+    foreach pin_name $weak_pins {
+        set pin [get_pins $pin_name]
+        set cell [get_cells -of_objects $pin]
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        set cell_name [string map {\\ ""} [get_full_name $cell]]
+        if {![dict exists $spef_index $cell_name] || ![dict exists $spef_index [string map {\\ ""} $net_name]]} {
+            fail "closure.spef: no name for $cell_name or $net_name"
+        }
+        set driver_index [dict get $spef_index $cell_name]
+        set net_index [dict get $spef_index [string map {\\ ""} $net_name]]
+        lassign [inst_center [sta::sta_to_db_inst $cell]] x y
+        set buffer [insert_buffer -buffer_cell $sizing_buffer -net [get_nets $net_name] -location [list $x $y] \
+                        -buffer_name weak_driver_buffer]
+        set buffer_name [get_full_name $buffer]
+        lappend buffered $buffer_name
+
+        # The net's section: its driver pin becomes the buffer's output
+        set header "\n*D_NET *$net_index "
+        set start [string first $header $spef]
+        set end [string first "\n*END" $spef $start]
+        if {$start < 0 || $end < 0} {
+            fail "closure.spef: no section for net $net_name"
+        }
+        set driver "*$driver_index:[lindex [split $pin_name /] end]"
+        set section [string range $spef $start $end]
+        regsub {(\*I \S+:X O \*D )\S+} [string map [list "$driver " "$buffer_name:X " "$driver\n" "$buffer_name:X\n"] $section] \
+            "\\1$sizing_buffer" section
+        set spef [string replace $spef $start $end $section]
+    }
+    set handle [open $build_dir/sizing_view.spef w]
+    puts -nonewline $handle $spef
+    close $handle
+    read_corner_spef $build_dir/sizing_view.spef
+    size_up
+    set after [report_figure {report_worst_slack -max -digits 3} {worst slack max}]
+    puts "sizing: [llength $buffered] buffers behind weak drivers, worst slack $before -> $after ns"
+    if {$after <= $before} {
+        remove_buffers [get_cells $buffered]
+        read_corner_spef $build_dir/closure.spef
+        set buffered {}
+    }
+}
+record sizing weak_driver_buffers [llength $buffered]
 
 # Hold repair after the sizing, which speeds up paths that hold may need:
 # its buffers stand next to the pins that they delay, on short new nets
