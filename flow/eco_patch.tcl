@@ -376,10 +376,13 @@ if {$eco_area eq ""} {
 record eco_patch eco_area_box [join [lmap value $eco_area {format %.2f $value}] ,]
 lassign $eco_area area_x0 area_y0 area_x1 area_y1
 
-# The new cells are legalized without placement padding, which would
-# take a sixth more of the rows. Frozen cells are locked whenever the
+# The new cells are legalized with the placement stage's padding, as the
+# frozen cells were before routing: abutting new cells left their Metal2
+# pin access to the detailed router, and most of its markers then stood
+# between two new cells (777 of 1,247 pairs after four passes on T24's
+# database, with no padding). Frozen cells are locked whenever the
 # legalizer runs.
-set_placement_padding -global -left 0 -right 0
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # Each new cell first goes to the mean place of the cells it connects to,
 # frozen cells held. Nets of more than 24 pins pull nothing.
@@ -1042,6 +1045,7 @@ record eco_patch metal2_cleared_nets [llength $cleared]
 
 # Fillers and the check take the rows without the placement padding, as
 # in the routing stage
+set_placement_padding -global -left 0 -right 0
 filler_placement $filler_cells
 connect_supplies
 check_placement -verbose
