@@ -35,6 +35,8 @@ help:
 	@echo "make congestion     global routing estimate of the placed design"
 	@echo "make cell-audit     cells and area by class and stage, and by unit"
 	@echo "make eco            second-peak ECO on the frozen database (draft, see README)"
+	@echo "make eco-check-route"
+	@echo "                    checks of the routed ECO database, and its floorplan against the frozen one"
 	@echo "make handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of the routed database"
 	@echo "make pinout         doc/pinout.rst from the routed database"
 	@echo "make redo-STAGE     run STAGE again, and everything after it"
@@ -179,23 +181,24 @@ congestion: $(B)/place.odb
 	@grep -h "^FIGURE\|GRT-0096\|Total" $(B)/logs/congestion.log | tail -12
 
 # Constraints, macros and supplies in every mode, then the floorplan and
-# scan targets, on the database of one stage
+# scan targets, on the database of one stage: stage, folder, environment,
+# extra arguments of the floorplan check
 define check_stage
 	@status=0; layout=1; \
 	for sdc in $(abspath $(CHECK_SDC)); do \
-	    log=$(B)/logs/check_$(1).$$(basename $$sdc .sdc).log; \
-	    (cd $(B) && $(FLOW_ENV) CHECK_STAGE=$(1) CHECK_SDC=$$sdc CHECK_LAYOUT=$$layout openroad -no_init -exit $(ROOT)/flow/check_place.tcl > $$log 2>&1) \
+	    log=$(2)/logs/check_$(1).$$(basename $$sdc .sdc).log; \
+	    (cd $(2) && $(3) CHECK_STAGE=$(1) CHECK_SDC=$$sdc CHECK_LAYOUT=$$layout openroad -no_init -exit $(ROOT)/flow/check_place.tcl > $$log 2>&1) \
 	        || status=1; \
 	    grep -h "^CHECK\|FLOW-ERROR\|^Error" $$log || { echo "CHECK no verdict, see $$log"; status=1; }; \
 	    layout=0; \
 	done; \
-	openroad -python -no_init -exit scripts/check_floorplan.py $(B) $(1) > $(B)/logs/check_floorplan.$(1).log 2>&1 || status=1; \
-	grep -h "^CHECK\|Error\|Traceback" $(B)/logs/check_floorplan.$(1).log || { echo "CHECK no verdict from check_floorplan.py"; status=1; }; \
+	openroad -python -no_init -exit scripts/check_floorplan.py $(2) $(1) $(4) > $(2)/logs/check_floorplan.$(1).log 2>&1 || status=1; \
+	grep -h "^CHECK\|Error\|Traceback" $(2)/logs/check_floorplan.$(1).log || { echo "CHECK no verdict from check_floorplan.py"; status=1; }; \
 	exit $$status
 endef
 
 check-place: $(B)/place.odb
-	$(call check_stage,place)
+	$(call check_stage,place,$(B),$(FLOW_ENV))
 
 pictures: $(B)/place.odb
 	@mkdir -p runs
@@ -211,7 +214,7 @@ pictures: $(B)/place.odb
 FINAL := $(B)/final
 
 check-route: $(B)/final.odb
-	$(call check_stage,final)
+	$(call check_stage,final,$(B),$(FLOW_ENV))
 
 # Insertion delay, skew and SRAM clock lead, one corner a session
 clock-report: $(B)/final.timing
@@ -340,7 +343,7 @@ ci:
 # Second-peak ECO on the frozen chip (outside CI)
 # ===========================================================================
 
-.PHONY: eco eco-netlist eco-timing eco-scan-shift eco-signoff
+.PHONY: eco eco-netlist eco-timing eco-check-route eco-scan-shift eco-signoff
 
 ECO         := $(B)/eco
 ECO_THREADS ?= 4
@@ -360,6 +363,10 @@ $(ECO)/synth.v: $(wildcard rtl/*.sv tb/*.sv eco/*.patch) $(DESIGN_JSON) flow/syn
 	    || { rm -f $(ECO)/synth.v; tail -20 $(ECO)/logs/synth.log; exit 1; }
 
 eco-netlist: $(ECO)/synth.v
+
+# Cell count and area of the patched netlist, for the floorplan check
+$(ECO)/synth.figures: $(ECO)/synth.v scripts/synth_figures.py
+	@python3 scripts/synth_figures.py $(ECO)/synth.stat.json $@ $(SLOW_LIBS) > /dev/null
 
 # The frozen chip, its parasitics and its chains as the ECO's start
 $(ECO)/frozen.odb: $(B)/final.timing
@@ -401,6 +408,11 @@ eco-timing: $(ECO)/eco_final.odb
 	        openroad -no_init -exit $(ROOT)/flow/timing.tcl > logs/timing.$$mode.log 2>&1) \
 	        || { tail -20 $(ECO)/logs/timing.$$mode.log; exit 1; }; \
 	done
+
+# The routed checks on the ECO database. Its macros, pad ring, ports, die
+# and core must equal the frozen database's.
+eco-check-route: $(ECO)/eco_final.odb $(ECO)/synth.figures
+	$(call check_stage,eco_final,$(ECO),$(ECO_ENV),--frozen $(ECO)/frozen.odb)
 
 eco-scan-shift: $(ECO)/eco_final.odb
 	@python3 scripts/scan_shift.py $(ECO)/final/antthrush.v $(ECO)/eco.chains $(ECO)/scan_shift

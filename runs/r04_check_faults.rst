@@ -101,3 +101,61 @@ flop, that no flop captures an unknown value once every flop is loaded and
 the SRAMs are preset, and that the chains still shift exactly after two
 captures. It has no expected response, so it does not show that the
 captured values are right, and it runs without delays.
+
+Floorplan of the ECO database
+-----------------------------
+
+With ``--frozen`` the floorplan check compares the ECO database with the
+frozen one. Every macro and every instance of the pad ring (pads, corners,
+ring fillers and bond pads) must keep its master, place and orientation,
+and the die, the core and every port's pin boxes must stay as they were.
+The ECO area must then hold standard cells and no longer carry its
+placement blockage, and ``eco.chains`` must list the traced chain lengths.
+The routed ECO database was not yet written, so the check was run on
+copies of the patched database ``eco_patch.odb`` in a scratch folder,
+against ``frozen.odb``:
+
+.. code-block:: sh
+
+   openroad -python -no_init -exit scripts/check_floorplan.py ECO_COPY eco_patch --frozen frozen.odb
+
+On the unchanged copy every check passed:
+
+.. code-block:: text
+
+   CHECK ECO area                 PASS 500 by 200 um, 4406 standard cells, no blockage, beside .u_peak.
+   CHECK scan chains              PASS lengths [1948, 1948, 1947, 1945], as in eco.chains
+   CHECK frozen floorplan         PASS 11 macros, 520 ring instances, 32 ports, die and core as in frozen.odb
+
+The bad copies were written by a few lines of OpenROAD Python. An
+instance was set to ``PLACED``, moved with ``setLocation`` or turned with
+``setOrient``, and set back to ``FIRM``. A ring filler got another master
+with ``swapMaster``, and the port's pin was replaced by one shifted east.
+Each bad input and the check that failed are listed below.
+
+================================================= ===================================================
+Bad input                                         Check that failed, and how
+================================================= ===================================================
+SRAM S2 moved east by one site (0.48 um)          frozen floorplan ("macro
+                                                  u_core.u_spectrum.g_bank[2].u_signal_bank.g_2048.
+                                                  u_sram.u_macro moved by (0.48, 0) um"), and macro
+                                                  rows ("C2 is not above S2")
+the ``fe_clk`` pad moved north by 0.48 um         frozen floorplan alone ("ring u_pad_fe_clk moved
+                                                  by (0, 0.48) um")
+SRAM CAP_L5 turned from MX to R0, and one south   frozen floorplan ("ring IO_FILL_IO_SOUTH_0_70 is
+ring filler changed from ``sg13g2_Filler2000`` to sg13g2_Filler1000, frozen sg13g2_Filler2000; macro
+``sg13g2_Filler1000``                             ... is R0, frozen MX"), and macro rows
+the ``core_clk`` pin moved east by 0.48 um        frozen floorplan ("port core_clk pins changed")
+``eco.chains`` with chain 3 one flop longer       scan chains ("eco.chains lengths [1948, 1948, 1947,
+                                                  1946], traced [1948, 1948, 1947, 1945]")
+frozen database missing, not an OpenDB file, or   frozen floorplan and ECO area, "no frozen database"
+cut to its first megabyte                         or "cannot be read (reader exit -6)"
+the frozen database checked against itself        ECO area ("1 placement blockages of 500 by 200 um
+                                                  left; no standard cells in the ECO area") and scan
+                                                  chains (no ``eco.chains``), while frozen floorplan
+                                                  passed
+================================================= ===================================================
+
+Each failing run exited 1. ``make eco-check-route`` itself was run only on
+a scratch folder in which the patched database stood in for
+``eco_final.odb``.

@@ -2,10 +2,14 @@
 # check_floorplan.py : placed design against floorplan and scan targets
 # ---------------------------------------------------------------------------
 #
-# openroad -python -no_init -exit scripts/check_floorplan.py BUILD_DIR [STAGE]
+# openroad -python -no_init -exit scripts/check_floorplan.py BUILD_DIR [STAGE] [--frozen FROZEN.odb]
+#
+# With --frozen the database is checked as the ECO of that frozen database.
 
+import argparse
 import math
 import os
+import pickle
 import re
 import sys
 from fnmatch import fnmatch
@@ -103,9 +107,137 @@ def overlap(a, b):
     return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
 
 
+def box_dbu(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def floorplan(block):
+    """What an ECO must leave as it is: die, core, macros, the pad ring and the ports."""
+    unit = block.getDbUnitsPerMicron()
+    fixed = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() == "BLOCK" or not master.isCore():
+            kind = "macro" if master.getType() == "BLOCK" else "ring"
+            fixed[inst.getName()] = (kind, master.getName(), tuple(inst.getLocation()), inst.getOrient())
+    ports = {}
+    for bterm in block.getBTerms():
+        boxes = []
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                boxes.append((box.getTechLayer().getName(), *box_dbu(box)))
+        ports[bterm.getName()] = sorted(boxes)
+    blockages = [box_um(blockage.getBBox(), unit) for blockage in block.getBlockages() if not blockage.isSoft()]
+    return {
+        "unit": unit,
+        "die": box_dbu(block.getDieArea()),
+        "core": box_dbu(block.getCoreArea()),
+        "fixed": fixed,
+        "ports": ports,
+        "blockages": blockages,
+    }
+
+
+def read_frozen(path):
+    """The floorplan of the frozen database, or None and the reason.
+
+    The database is read in a child process because the reader aborts the
+    whole session on a damaged file, which would leave no verdict.
+    """
+    if not os.path.isfile(path):
+        return None, f"no frozen database {path}"
+    sys.stdout.flush()
+    sys.stderr.flush()
+    reader, writer = os.pipe()
+    child = os.fork()
+    if child == 0:
+        status = 1
+        try:
+            os.close(reader)
+            database = odb.dbDatabase.create()
+            odb.read_db(database, path)
+            with os.fdopen(writer, "wb") as handle:
+                pickle.dump(floorplan(database.getChip().getBlock()), handle)
+            status = 0
+        finally:
+            os._exit(status)
+    os.close(writer)
+    with os.fdopen(reader, "rb") as handle:
+        data = handle.read()
+    _, status = os.waitpid(child, 0)
+    if status != 0 or not data:
+        return None, f"frozen database {path} cannot be read (reader exit {os.waitstatus_to_exitcode(status)})"
+    return pickle.loads(data), ""
+
+
+def side_order(ports, die):
+    """Port names along each die edge, from the first box of each port."""
+    order = {"west": [], "east": [], "south": [], "north": []}
+    for name, boxes in ports.items():
+        if not boxes:
+            continue
+        _, x0, y0, x1, y1 = boxes[0]
+        centre_x = (x0 + x1) / 2
+        centre_y = (y0 + y1) / 2
+        distances = {
+            "west": centre_x - die[0], "east": die[2] - centre_x,
+            "south": centre_y - die[1], "north": die[3] - centre_y,
+        }
+        side = min(distances, key=distances.get)
+        order[side].append((centre_y if side in ("west", "east") else centre_x, name))
+    return {side: [name for _, name in sorted(entries)] for side, entries in order.items()}
+
+
+def compare_floorplans(frozen, eco):
+    unit = frozen["unit"]
+    problems = []
+    for key, label in (("die", "die area"), ("core", "core area")):
+        if frozen[key] != eco[key]:
+            before = tuple(round(value / unit, 2) for value in frozen[key])
+            after = tuple(round(value / unit, 2) for value in eco[key])
+            problems.append(f"{label} {after}, frozen {before}")
+
+    for name, (kind, master, location, orient) in sorted(frozen["fixed"].items()):
+        if name not in eco["fixed"]:
+            problems.append(f"{kind} {plain(name)} removed")
+            continue
+        _, new_master, new_location, new_orient = eco["fixed"][name]
+        if new_master != master:
+            problems.append(f"{kind} {plain(name)} is {new_master}, frozen {master}")
+        if new_location != location:
+            dx = (new_location[0] - location[0]) / unit
+            dy = (new_location[1] - location[1]) / unit
+            problems.append(f"{kind} {plain(name)} moved by ({dx:g}, {dy:g}) um")
+        if new_orient != orient:
+            problems.append(f"{kind} {plain(name)} is {new_orient}, frozen {orient}")
+    for name, (kind, master, _, _) in sorted(eco["fixed"].items()):
+        if name not in frozen["fixed"]:
+            problems.append(f"{kind} {plain(name)} ({master}) added")
+
+    for name, boxes in sorted(frozen["ports"].items()):
+        if name not in eco["ports"]:
+            problems.append(f"port {plain(name)} removed")
+        elif eco["ports"][name] != boxes:
+            problems.append(f"port {plain(name)} pins changed")
+    for name in sorted(set(eco["ports"]) - set(frozen["ports"])):
+        problems.append(f"port {plain(name)} added")
+    frozen_order = side_order(frozen["ports"], frozen["die"])
+    eco_order = side_order(eco["ports"], eco["die"])
+    for side, names in frozen_order.items():
+        if eco_order[side] != names:
+            problems.append(f"{side} port order changed")
+    return problems
+
+
 def main():
-    build_dir = sys.argv[1]
-    stage = sys.argv[2] if len(sys.argv) > 2 else "place"
+    parser = argparse.ArgumentParser(prog="check_floorplan.py")
+    parser.add_argument("build_dir")
+    parser.add_argument("stage", nargs="?", default="place")
+    parser.add_argument("--frozen", help="frozen database that this one is an ECO of")
+    arguments = parser.parse_args()
+    build_dir = arguments.build_dir
+    stage = arguments.stage
+    eco_mode = arguments.frozen is not None
     flow_dir = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
     settings = read_tcl_settings(os.path.join(flow_dir, "settings.tcl"))
     for name in ("synth.figures", f"{stage}.odb"):
@@ -123,6 +255,8 @@ def main():
     core = box_um(block.getCoreArea(), unit)
     core_side = core[2] - core[0]
     insts = list(block.getInsts())
+    if eco_mode:
+        frozen_plan, frozen_error = read_frozen(arguments.frozen)
 
     # -----------------------------------------------------------------------
     # Utilization
@@ -308,17 +442,43 @@ def main():
     length = float(settings["eco_area_length"])
     depth = float(settings["eco_area_depth"])
     neighbour = settings["eco_neighbour"]
-    areas = [box_um(blockage.getBBox(), unit) for blockage in block.getBlockages()
-             if not blockage.isSoft()
-             and abs((blockage.getBBox().xMax() - blockage.getBBox().xMin()) / unit - length) <= 1.0
-             and abs((blockage.getBBox().yMax() - blockage.getBBox().yMin()) / unit - depth) <= 1.0]
-    if len(areas) != 1:
-        problems.append(f"{len(areas)} placement blockages of {length:.0f} by {depth:.0f} um")
+
+    def planned_areas(blockages):
+        return [box for box in blockages
+                if abs(box[2] - box[0] - length) <= 1.0 and abs(box[3] - box[1] - depth) <= 1.0]
+
+    areas = planned_areas([box_um(blockage.getBBox(), unit) for blockage in block.getBlockages()
+                           if not blockage.isSoft()])
+    area = None
+    detail = f"{length:.0f} by {depth:.0f} um, empty, beside {neighbour}"
+    if not eco_mode:
+        if len(areas) != 1:
+            problems.append(f"{len(areas)} placement blockages of {length:.0f} by {depth:.0f} um")
+        else:
+            area = areas[0]
+            for inst in insts:
+                if inst.getMaster().isCore() and overlap(box_um(inst.getBBox(), unit), area):
+                    problems.append(f"{plain(inst.getName())} lies in the ECO area")
     else:
-        area = areas[0]
-        for inst in insts:
-            if inst.getMaster().isCore() and overlap(box_um(inst.getBBox(), unit), area):
-                problems.append(f"{plain(inst.getName())} lies in the ECO area")
+        # The ECO removes the blockage and places its new logic there, so
+        # the area is taken from the frozen database
+        frozen_areas = planned_areas(frozen_plan["blockages"]) if frozen_plan else []
+        if frozen_plan is None:
+            problems.append(f"ECO area unknown: {frozen_error}")
+        elif len(frozen_areas) != 1:
+            problems.append(f"{len(frozen_areas)} placement blockages of {length:.0f} by {depth:.0f} um"
+                            " in the frozen database")
+        else:
+            area = frozen_areas[0]
+        if areas:
+            problems.append(f"{len(areas)} placement blockages of {length:.0f} by {depth:.0f} um left")
+        if area is not None:
+            cells = sum(1 for inst in insts if inst.getMaster().isCore() and not inst.getMaster().isFiller()
+                        and overlap(box_um(inst.getBBox(), unit), area))
+            if cells == 0:
+                problems.append("no standard cells in the ECO area")
+            detail = f"{length:.0f} by {depth:.0f} um, {cells} standard cells, no blockage, beside {neighbour}"
+    if area is not None:
         if len(banks) == 11 and not (box["S0"][3] <= area[1] and area[3] <= box["C0"][1]):
             problems.append("the ECO area is not in the spine channel")
         distances = []
@@ -332,7 +492,7 @@ def main():
             problems.append(f"no instance holds {neighbour}")
         elif min(distances) > 100.0:
             problems.append(f"the ECO area lies {min(distances):.0f} um from the peak search")
-    verdict("ECO area", problems, f"{length:.0f} by {depth:.0f} um, empty, beside {neighbour}")
+    verdict("ECO area", problems, detail)
 
     # -----------------------------------------------------------------------
     # Scan chains
@@ -433,7 +593,23 @@ def main():
             problems.append(f"chain lengths {lengths} differ by more than 1%")
         if sum(lengths) != len(scan_flops):
             problems.append(f"{sum(lengths)} flops on chains, {len(scan_flops)} scan flops")
-    verdict("scan chains", problems, f"lengths {lengths}")
+
+    # The ECO's scan simulation shifts the lengths of eco.chains, which
+    # must be the traced ones
+    if eco_mode:
+        chains_path = os.path.join(build_dir, "eco.chains")
+        listed = {}
+        if os.path.isfile(chains_path):
+            for line in open(chains_path):
+                match = re.match(r"chain\s+(\d+)\s+length\s+(\d+)", line)
+                if match:
+                    listed[int(match.group(1))] = int(match.group(2))
+        listed_lengths = [listed.get(chain) for chain in range(CHAIN_COUNT)]
+        if not listed:
+            problems.append(f"no chain lengths in {chains_path}")
+        elif listed_lengths != lengths:
+            problems.append(f"eco.chains lengths {listed_lengths}, traced {lengths}")
+    verdict("scan chains", problems, f"lengths {lengths}" + (", as in eco.chains" if eco_mode else ""))
 
     # -----------------------------------------------------------------------
     # Layers
@@ -469,6 +645,19 @@ def main():
                     problems.append(f"{plain(net.getName())} routed on {layer.getName()}")
                     break
     verdict("layers", problems, "signals Metal1 to Metal5, supplies Metal1, Metal5, TopMetal1, TopMetal2")
+
+    # -----------------------------------------------------------------------
+    # Frozen floorplan
+    # -----------------------------------------------------------------------
+
+    if eco_mode and frozen_plan is None:
+        verdict("frozen floorplan", [frozen_error])
+    elif eco_mode:
+        macros = sum(1 for entry in frozen_plan["fixed"].values() if entry[0] == "macro")
+        ring = len(frozen_plan["fixed"]) - macros
+        verdict("frozen floorplan", compare_floorplans(frozen_plan, floorplan(block)),
+                f"{macros} macros, {ring} ring instances, {len(frozen_plan['ports'])} ports,"
+                f" die and core as in {arguments.frozen}")
 
     if failures:
         print(f"CHECK {len(failures)} failed: {', '.join(failures)}")
