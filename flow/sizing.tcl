@@ -92,6 +92,37 @@ foreach pin $antenna_pins {
 record sizing antenna_buffers [llength $antenna_pins]
 
 # ===========================================================================
+# Capacitance after closure's reroute
+# ===========================================================================
+
+# Closure sizes up the buffers over their capacitance limit on the routing
+# stage's extraction, ahead of its own reroute, which can lengthen a net
+# again: in run T39 a sg13g2_buf_2 of placement repair drove 0.587 pF of a
+# 1 mm net before it and 0.625 pF after (limit 0.6 pF). The same rule runs
+# here on closure's extraction.
+with_output_to_variable capacitance_report {
+    report_check_types -max_capacitance -violators -scenes slow
+}
+set upsized 0
+foreach line [split $capacitance_report \n] {
+    if {![regexp {^(\S+)/X\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit load]} {
+        continue
+    }
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+        continue
+    }
+    foreach bigger {2 4 8 16} {
+        if {$bigger > $size && $load <= $limit * $bigger / $size * (1.0 - $closure_cap_margin / 100.0)} {
+            replace_cell [get_cells $name] sg13g2_buf_$bigger
+            incr upsized
+            break
+        }
+    }
+}
+record sizing capacitance_upsized $upsized
+
+# ===========================================================================
 # Sizing and hold repair
 # ===========================================================================
 
