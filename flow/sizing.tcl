@@ -98,23 +98,51 @@ record sizing antenna_buffers [llength $antenna_pins]
 # Closure sizes up the buffers over their capacitance limit on the routing
 # stage's extraction, ahead of its own reroute, which can lengthen a net
 # again: in run T39 a sg13g2_buf_2 of placement repair drove 0.587 pF of a
-# 1 mm net before it and 0.625 pF after (limit 0.6 pF). The same rule runs
-# here on closure's extraction.
-with_output_to_variable capacitance_report {
-    report_check_types -max_capacitance -violators -scenes slow
+# 1 mm net before it and 0.625 pF after (limit 0.6 pF). Here every buffer
+# within the closure margin of its limit on closure's extraction goes to
+# the next size that holds its load with the margin. In run T40, where
+# only the buffers over the limit were sized up, another sg13g2_buf_2 read
+# 0.600 pF here and 0.601 pF at sign-off.
+set buffer_limits {}
+set handle [open $platform_dir/lib/sg13g2_stdcell_[lindex $corner_suffix(slow) 0].lib]
+set cell ""
+set output_pin 0
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
+        set cell [expr {[regexp {^sg13g2_buf_\d+$} $name] ? $name : ""}]
+        set output_pin 0
+    } elseif {$cell ne "" && [regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} {
+        set output_pin [expr {$pin eq "X"}]
+    } elseif {$cell ne "" && $output_pin && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set buffer_limits $cell $value
+    }
 }
+close $handle
+if {[dict size $buffer_limits] < 5} {
+    fail "slow Liberty: capacitance limits of [dict size $buffer_limits] buffers parsed"
+}
+
 set upsized 0
-foreach line [split $capacitance_report \n] {
-    if {![regexp {^(\S+)/X\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit load]} {
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $buffer_limits $master] || [[$inst findITerm X] getNet] eq "NULL"
+        || [[[$inst findITerm X] getNet] getSigType] ne "SIGNAL"} {
         continue
     }
-    set inst [[block] findInst $name]
-    if {$inst eq "NULL" || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+    set name [string map {\\ ""} [$inst getName]]
+    set pin [get_pins -quiet $name/X]
+    if {[llength $pin] != 1} {
+        fail "no timing pin $name/X"
+    }
+    set load [expr {[[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] * 1e12}]
+    set keep [expr {1.0 - $closure_cap_margin / 100.0}]
+    if {$load <= [dict get $buffer_limits $master] * $keep} {
         continue
     }
-    foreach bigger {2 4 8 16} {
-        if {$bigger > $size && $load <= $limit * $bigger / $size * (1.0 - $closure_cap_margin / 100.0)} {
-            replace_cell [get_cells $name] sg13g2_buf_$bigger
+    foreach bigger [lsort -real [lmap {other limit} $buffer_limits {set limit}]] {
+        set candidate [lindex [dict keys [dict filter $buffer_limits value $bigger]] 0]
+        if {$bigger > [dict get $buffer_limits $master] && $load <= $bigger * $keep} {
+            replace_cell [get_cells $name] $candidate
             incr upsized
             break
         }
