@@ -52,6 +52,17 @@ T29 chain buffers, cap upsizing   signoff -1.223    -4.250    +0.033     0      
 T30 skew cap, path sizing          final   -1.202    -4.049    +0.027     0         42,361     --    739,573       see [10]_
 T31 sample regs, no buf_1          signoff -0.917    -2.349    +0.012     0         42,361     0     739,573       4a150c5 [12]_
 T32 path sizing to 1.5 ns slack    signoff -0.627    -1.671    +0.032     0         42,361     0     739,573       d1afdd0 [12]_
+T33 sizing stage, padding 1        sizing  -0.555    --        +0.053     0         42,361     --    739,573       see [13]_
+T34 sizing, no padding             sizing  +0.031    --        +0.053     0         42,361     --    739,573       see [13]_
+T35 antenna buffers                sizing  -0.334    --        +0.054     0         42,361     --    739,573       see [13]_
+T36 sizing from an empty folder    final   -0.063    --        +0.052     0         42,361     --    739,573       9006b65 [14]_
+T37 buffers behind weak drivers    sizing  +0.223    --        +0.052     0         42,361     --    739,573       see [13]_
+T38 release run, cut in GDS        sizing  +0.268    --        +0.052     0         42,361     --    739,573       5c96dd0 [14]_
+T39 release run from empty         signoff +0.247    0.000     +0.051     0         42,361     0     739,573       5c96dd0 [15]_
+T40 buffers over cap limit sized   final   +0.244    0.000     +0.051     0         42,361     --    739,573       b58b21f [17]_
+T41 buffers within cap margin      signoff +0.245    0.000     +0.051     0         42,361     0     739,573       088fd42 [17]_
+T42 release run from empty         signoff +0.245    0.000     +0.051     0         42,361     0     739,573       088fd42 [18]_
+E1  ECO routed on T39              final   -10.359   -2,479    -0.670     0         46,329     0     802,276       5f516aa [16]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -93,6 +104,33 @@ T32 path sizing to 1.5 ns slack    signoff -0.627    -1.671    +0.032     0     
    (runs/t32_signoff.txt): 26 checks passed, setup -0.627 ns, and 2 nets
    over the antenna ratio after closure's two antenna rounds; its record
    was not kept, so runs/signoff.csv holds T31's figures.
+.. [13] Trials of the sizing stage at 4 threads on copies of a closure
+   database: T33 to T35 on T32's, T37 on T36's, with the working tree
+   between 55085c7 and 5c96dd0 (runs/r10_sizing_stage.rst). Figures are
+   the flow's own timing after the stage's reroute and extraction.
+.. [14] make signoff at the commit named. T36 was built from an empty
+   folder and stopped after the flow's timing, when its placement check
+   failed on the padding; T38 reused T36's stages through closure and was
+   cut by a restart of the machine in its GDS stage; its figures are the
+   sizing stage's own view.
+.. [15] make signoff THREADS=8 SIGNOFF_J=8 from an empty build folder
+   (runs/t39_signoff.txt): SIGNOFF FAIL with 25 checks passed, failed on
+   one buffer at 625.5 fF against 600 fF and on the setup row left in
+   signoff/pending, which no longer failed; routing open on its tool row.
+   Setup and hold are sign-off's and equal the flow's.
+.. [16] ECO stages on a copy of T39's final database (runs/r11_eco_first_route.rst);
+   the flow's own timing on the ECO's extraction, func mode; cells and
+   area are the patched netlist's synthesis. DRC counts the router's
+   markers; no ECO sign-off was run.
+.. [17] make signoff THREADS=8 SIGNOFF_J=8 at the commit named, in a copy
+   of T39's build folder from the sizing stage on (the stages before have
+   the same inputs). T40 failed electrical on one buffer at 601.1 fF and
+   was stopped in its DRC run; T41 ended SIGNOFF OPEN, 27 checks passed,
+   with only the routing tool row open.
+.. [18] make signoff THREADS=8 SIGNOFF_J=8 from an empty build folder
+   (runs/t42_signoff.txt): SIGNOFF OPEN, 27 checks passed, only the
+   routing item top_layer open on its tool row; every project check
+   passed. Closure repeated T39's figures; runs/signoff.csv holds T42's.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.
@@ -108,3 +146,5 @@ The records below give the cause and the fix of each decision.
 - `r07_first_full_pass.rst`: routing, GDS, the closure stage and the full sign-off runs (T15, T16).
 - `r08_closure_pass.rst`: shift input delays, the SPI block and tree, placement density and the full sign-off run T24 (T17 to T24).
 - `r09_corner_parasitics.rst`: corner parasitics in the flow, SPI clocking, useful skew and closure repairs, and the full sign-off run T29 (T26 to T29).
+- `r10_sizing_stage.rst`: sizing on the closure database's own extraction, and the release runs (T33 to T42).
+- `r11_eco_first_route.rst`: the second-peak ECO routed on T39's database (E1).

@@ -208,11 +208,11 @@ sources.VSS = [["TopMetal2", 3783.13, 1442.65], ["TopMetal2", 3783.13, 3179.66],
 # Goals of the ECO
 # ===========================================================================
 
-# Fewer than 3% of the frozen database's 59,019 placed standard cells may
-# move
+# Fewer than 3% of the frozen database's 58,716 placed standard cells
+# (run T39) may move
 [[goal]]
 figure = "cells_moved"
-max    = 1770
+max    = 1761
 
 # One cell of the directed second-peak list, printed by the second_peak run
 [[goal]]
