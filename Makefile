@@ -279,15 +279,28 @@ cell-audit: $(B)/final.odb
 # of each is printed at the end.
 signoff:
 	@$(MAKE) --no-print-directory gds
-	@status=0; summary=""; \
+	@status=0; summary="\nfrozen database:"; \
 	for check in check-route clock-report four-state scan-shift; do \
 	    if $(MAKE) --no-print-directory $$check; then summary="$$summary\n  $$check PASS"; \
 	    else summary="$$summary\n  $$check FAIL"; status=1; fi; \
 	done; \
-	if $(SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/antthrush; then summary="$$summary\n  signoff exit 0"; \
+	if $(SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/antthrush; then \
+	    summary="$$summary\n  signoff SIGNOFF $$($(VERDICT) $(SIGNOFF_OUT)/antthrush/report.json)"; \
 	else summary="$$summary\n  signoff FAIL"; status=1; fi; \
 	if $(MAKE) --no-print-directory current-density; then summary="$$summary\n  current-density PASS"; \
 	else summary="$$summary\n  current-density FAIL"; status=1; fi; \
+	summary="$$summary\nECO database:"; \
+	if $(MAKE) --no-print-directory eco; then summary="$$summary\n  eco build PASS"; \
+	    for check in eco-check-route eco-clock-report eco-four-state eco-scan-shift; do \
+	        if $(MAKE) --no-print-directory $$check; then summary="$$summary\n  $$check PASS"; \
+	        else summary="$$summary\n  $$check FAIL"; status=1; fi; \
+	    done; \
+	    if $(SIGNOFF_ECO) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/antthrush_eco; then \
+	        summary="$$summary\n  signoff SIGNOFF $$($(VERDICT) $(SIGNOFF_OUT)/antthrush_eco/report.json)"; \
+	    else summary="$$summary\n  signoff FAIL"; status=1; fi; \
+	    if $(MAKE) --no-print-directory eco-current-density; then summary="$$summary\n  eco-current-density PASS"; \
+	    else summary="$$summary\n  eco-current-density FAIL"; status=1; fi; \
+	else summary="$$summary\n  eco build FAIL"; status=1; fi; \
 	echo -e "Summary:$$summary"; \
 	exit $$status
 
@@ -332,7 +345,17 @@ mutants:
 early: $(B)/place.timing
 	$(SIGNOFF) --early $(B)/place.odb -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/early
 
-ci-function: model check-cases bench mutants
+# The timing summary must stop on a sign-off folder whose report is cut
+check-timing-summary:
+	@mkdir -p $(SIGNOFF_OUT)
+	@if python3 scripts/timing_summary.py --signoff tests/fixtures/timing_summary_bad --label bad \
+	        --out $(SIGNOFF_OUT)/timing_summary_bad.rst > $(SIGNOFF_OUT)/timing_summary_bad.log 2>&1; then \
+	    echo "CHECK FAIL timing_summary.py passed a cut report"; exit 1; fi
+	@grep -qF -f tests/fixtures/timing_summary_bad/expected.txt $(SIGNOFF_OUT)/timing_summary_bad.log \
+	    || { echo "CHECK FAIL timing_summary.py stopped for another reason:"; cat $(SIGNOFF_OUT)/timing_summary_bad.log; exit 1; }
+	@echo "CHECK PASS timing_summary.py stops on a cut report"
+
+ci-function: model check-cases check-timing-summary bench mutants
 
 ci-layout: place check-place early
 
@@ -384,9 +407,17 @@ $(ECO)/$(1).odb: $(ECO)/$(2) flow/$(1).tcl flow/common.tcl flow/settings.tcl flo
 	    || { rm -f $(ECO)/$(1).odb; tail -20 $(ECO)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call eco_stage,eco_patch,frozen.odb,$(ECO)/synth.v scripts/eco_netlist.py flow/settings_closure.tcl flow/repair.tcl $(SDC_FILES)))
+$(eval $(call eco_stage,eco_patch,frozen.odb,$(ECO)/synth.v scripts/eco_netlist.py flow/settings_closure.tcl flow/settings_eco.tcl flow/repair.tcl $(SDC_FILES)))
 $(eval $(call eco_stage,eco_route,eco_patch.odb,))
-$(eval $(call eco_stage,eco_final,eco_route.odb,$(SDC_FILES)))
+$(eval $(call eco_stage,eco_sizing,eco_route.odb,$(ECO)/eco_route.spef flow/sizing.tcl flow/settings_closure.tcl \
+    flow/settings_sizing.tcl flow/repair.tcl $(SDC_FILES)))
+$(eval $(call eco_stage,eco_final,eco_sizing.odb,$(SDC_FILES)))
+
+# Parasitics of the ECO's routed database, for its sizing stage
+$(ECO)/eco_route.spef: $(ECO)/eco_route.odb flow/extract.tcl
+	@echo "== extract eco_route"
+	@cd $(ECO) && $(ECO_ENV) EXTRACT_STAGE=eco_route openroad -no_init -exit $(ROOT)/flow/extract.tcl \
+	    > logs/extract.eco_route.log 2>&1 || { rm -f $@; tail -20 $(ECO)/logs/extract.eco_route.log; exit 1; }
 
 # Streamed layout of the ECO database, as for the frozen chip
 $(ECO)/final/antthrush.gds: $(ECO)/eco_final.odb scripts/gds.py flow/gds_fill.toml
@@ -417,8 +448,42 @@ eco-check-route: $(ECO)/eco_final.odb $(ECO)/synth.figures
 eco-scan-shift: $(ECO)/eco_final.odb
 	@python3 scripts/scan_shift.py $(ECO)/final/antthrush.v $(ECO)/eco.chains $(ECO)/scan_shift
 
+eco-four-state: $(ECO)/eco_final.odb
+	@python3 scripts/four_state.py $(ECO)/final/antthrush.v --out $(ECO)/four_state
+
+eco-clock-report: $(ECO)/eco_final.odb
+	@status=0; \
+	for corner in slow typ fast; do \
+	    (cd $(ECO) && $(ECO_ENV) CLOCK_CORNER=$$corner CLOCK_DB=$(ECO)/final/antthrush.odb \
+	        CLOCK_SDC=$(ROOT)/constraints/antthrush_func.sdc CLOCK_SPEF=$(ECO)/final/antthrush.spef \
+	        CLOCK_REPORT=$(ECO)/clock.$$corner.rpt \
+	        openroad -no_init -exit $(ROOT)/flow/clock_report.tcl > logs/clock.$$corner.log 2>&1) || status=1; \
+	    grep -h "^CLOCK\|^SRAM\|^CHECK" $(ECO)/logs/clock.$$corner.log \
+	        || { echo "CHECK no verdict from clock_report.tcl at $$corner"; status=1; }; \
+	done; \
+	exit $$status
+
+# Current density of the ECO database's grid from its sign-off run
+eco-current-density:
+	@openroad -python -no_init -exit scripts/current_density.py --ir $(SIGNOFF_OUT)/antthrush_eco/ir \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --odb $(ECO)/final/antthrush.odb
+
+# The verdict of a sign-off run, from its report
+VERDICT := python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
+
+SIGNOFF_ECO := signoff run signoff/antthrush_eco.toml -D flow=$(B) -D eco=$(ECO)
+
 eco-signoff: eco
-	signoff run signoff/antthrush_eco.toml -D flow=$(B) -D eco=$(ECO) -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/antthrush_eco
+	$(SIGNOFF_ECO) -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/antthrush_eco
+
+# Timing summaries of the last sign-off runs of both databases, committed
+# with the run's name (make timing-summary RUN=T43)
+RUN ?= unnamed run
+timing-summary:
+	python3 scripts/timing_summary.py --signoff $(SIGNOFF_OUT)/antthrush --label "frozen database (run $(RUN))" \
+	    --out doc/timing_frozen.rst
+	python3 scripts/timing_summary.py --signoff $(SIGNOFF_OUT)/antthrush_eco --label "ECO database (run $(RUN))" \
+	    --out doc/timing_eco.rst
 
 # ===========================================================================
 # Hand-off views of a routed database (outside CI)

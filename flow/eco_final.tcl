@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_checkpoint eco_route
+load_checkpoint eco_sizing
 connect_supplies
 
 set unconnected [open_supply_pins]
@@ -42,6 +42,46 @@ foreach inst [[block] getInsts] {
     incr cells
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+# Cells against the frozen database, after the sizing stage
+set handle [open $build_dir/frozen_cells.txt]
+set frozen_cells {}
+foreach line [split [read $handle] \n] {
+    if {[llength $line] == 5} {
+        lassign $line name master x y orient
+        dict set frozen_cells $name [list $master $x $y $orient]
+    }
+}
+close $handle
+if {[dict size $frozen_cells] == 0} {
+    fail "$build_dir/frozen_cells.txt: no cell read"
+}
+set added 0
+set resized 0
+set moved 0
+set kept 0
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isCore] || [string match sg13g2_fill* $master]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $frozen_cells $name]} {
+        incr added
+        continue
+    }
+    incr kept
+    lassign [dict get $frozen_cells $name] old_master x y orient
+    if {$old_master ne $master} {
+        incr resized
+    } elseif {[list $x $y] ne [$inst getOrigin] || $orient ne [$inst getOrient]} {
+        incr moved
+    }
+}
+record eco_final cells_added   $added
+record eco_final cells_removed [expr {[dict size $frozen_cells] - $kept}]
+record eco_final cells_resized $resized
+record eco_final cells_moved   $moved
+record eco_final moved_pct     [format %.2f [expr {100.0 * ($moved + $resized) / [dict size $frozen_cells]}]]
 record eco_final cells         $cells
 record eco_final cell_area_um2 [format %.0f $cell_area]
 

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/settings_closure.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/settings_eco.tcl
 
 load_checkpoint frozen
 read_constraints
@@ -487,151 +488,196 @@ foreach inst $new_cells {
 }
 record eco_patch cells_placed_remote [llength $remote]
 
-# The ECO area alone cannot take the patch. Filled to 83% of its rows,
-# under the frozen wires that cross it on their way to the signal banks,
-# the global route overflowed, and without adjustment it ended but the
-# detailed route's first pass had done a tenth of its work after eight
-# minutes. The cells therefore take free rows in bins of 20 um around the
-# area, nearest first, each bin filled to at most eco_fill of its row area
-# with frozen and new cells together. The rest of the room is left for
-# the tree and repair buffers, which add about a sixth.
-set eco_fill 0.6
-set bin_width 20.0
-set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
-set bin_height [expr {5 * $row_height}]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 
-proc cell_area {inst} {
-    return [expr {[microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
-}
-
-proc bin_of {x y} {
-    global core_x0 core_y0 bin_width bin_height
-    return [list [expr {int(floor(($x - $core_x0) / $bin_width))}] [expr {int(floor(($y - $core_y0) / $bin_height))}]]
-}
-
-set row_area {}
-foreach row [[block] getRows] {
-    set box [$row getBBox]
-    set x0 [microns [$box xMin]]
-    set x1 [microns [$box xMax]]
-    lassign [bin_of $x0 [microns [$box yMin]]] column_first bin_y
-    lassign [bin_of [expr {$x1 - 0.001}] [microns [$box yMin]]] column_last
-    for {set column $column_first} {$column <= $column_last} {incr column} {
-        set left  [expr {max($x0, $core_x0 + $column * $bin_width)}]
-        set right [expr {min($x1, $core_x0 + ($column + 1) * $bin_width)}]
-        dict set row_area "$column $bin_y" [expr {[dict exists $row_area "$column $bin_y"] \
-            ? [dict get $row_area "$column $bin_y"] + ($right - $left) * $row_height : ($right - $left) * $row_height}]
-    }
-}
-set taken {}
-foreach inst [[block] getInsts] {
-    if {[dict exists $is_new $inst] || ![$inst isPlaced] || ![[$inst getMaster] isCore]} {
-        continue
-    }
-    set bin [bin_of {*}[inst_center $inst]]
-    set area [cell_area $inst]
-    dict set taken $bin [expr {[dict exists $taken $bin] ? [dict get $taken $bin] + $area : $area}]
-}
-
-set need 0.0
-foreach inst $spread {
-    set need [expr {$need + [cell_area $inst]}]
-}
-set candidates {}
-dict for {bin area} $row_area {
-    lassign $bin column bin_y
-    set x [expr {$core_x0 + ($column + 0.5) * $bin_width}]
-    set y [expr {$core_y0 + ($bin_y + 0.5) * $bin_height}]
-    set room [expr {$eco_fill * $area - ([dict exists $taken $bin] ? [dict get $taken $bin] : 0.0)}]
-    if {$room <= 0} {
-        continue
-    }
-    set distance [expr {max($area_x0 - $x, 0, $x - $area_x1) + max($area_y0 - $y, 0, $y - $area_y1)}]
-    lappend candidates [list $distance $column $bin_y $room]
-}
-set bins {}
-set room_total 0.0
-foreach candidate [lsort -real -index 0 $candidates] {
-    if {$room_total >= $need} {
-        break
-    }
-    lassign $candidate distance column bin_y room
-    dict set bins $column $bin_y $room
-    set room_total [expr {$room_total + $room}]
-}
-record eco_patch eco_spread_distance_um [format %.0f $distance]
-
-# Cells are dealt to the bins' columns in the order of their x, and
-# within a column to its bins in the order of their y, each bin taking its
-# share of the room. Dealing alone keeps only the order of the cells, so
-# it alternates with passes that draw each cell to the mean place of its
-# neighbours, until connected cells lie close together.
-proc deal {insts} {
-    global bins position core_x0 core_y0 bin_width bin_height need room_total
-    set by_x [lmap item [lsort -real -index 1 [lmap inst $insts {list $inst [lindex $position($inst) 0]}]] {lindex $item 0}]
-    set scale [expr {$need / $room_total}]
-    set columns [lsort -integer [dict keys $bins]]
-    set index 0
-    foreach column $columns {
-        set column_room 0.0
-        dict for {bin_y room} [dict get $bins $column] {
-            set column_room [expr {$column_room + $room * $scale}]
-        }
-        set members {}
-        set filled 0.0
-        while {$index < [llength $by_x] && ($filled < $column_room || $column == [lindex $columns end])} {
-            set inst [lindex $by_x $index]
-            lappend members $inst
-            set filled [expr {$filled + [cell_area $inst]}]
-            incr index
-        }
-        set by_y [lmap item [lsort -real -index 1 [lmap inst $members {list $inst [lindex $position($inst) 1]}]] {lindex $item 0}]
-        set bin_list [lsort -integer [dict keys [dict get $bins $column]]]
-        set member 0
-        foreach bin_y $bin_list {
-            set bin_room [expr {[dict get $bins $column $bin_y] * $scale}]
-            set placed {}
-            set filled 0.0
-            while {$member < [llength $by_y] && ($filled < $bin_room || $bin_y == [lindex $bin_list end])} {
-                set inst [lindex $by_y $member]
-                lappend placed $inst
-                set filled [expr {$filled + [cell_area $inst]}]
-                incr member
-            }
-            set slot 0
-            foreach inst $placed {
-                set position($inst) [list [expr {$core_x0 + ($column + ($slot + 0.5) / [llength $placed]) * $bin_width}] \
-                    [expr {$core_y0 + ($bin_y + 0.5) * $bin_height}]]
-                incr slot
-            }
+# Two placers are written. "deal" spreads the cells in bins round the ECO
+# area by their order and mean places (run E1). "gpl" runs global
+# placement on the new cells alone, the frozen cells fixed, at the
+# placement stage's density and padding, within the ECO area widened by
+# eco_fence_margin on each side when that is not empty.
+if {$eco_placer eq "gpl"} {
+    set firmed {}
+    foreach inst [[block] getInsts] {
+        if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend firmed $inst
         }
     }
-}
-
-for {set round 0} {$round < 10} {incr round} {
-    deal $spread
-    for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $new_cells {
+        place_at $inst {*}$position($inst)
+    }
+    set fence ""
+    if {$eco_fence_margin ne ""} {
+        set fence [odb::dbRegion_create [block] eco_fence]
+        $fence setRegionType INCLUSIVE
+        odb::dbBox_create $fence [dbu [expr {max($area_x0 - $eco_fence_margin, $core_x0)}]] \
+            [dbu [expr {max($area_y0 - $eco_fence_margin, $core_y0)}]] \
+            [dbu [expr {min($area_x1 + $eco_fence_margin, $core_x1)}]] \
+            [dbu [expr {min($area_y1 + $eco_fence_margin, $core_y1)}]]
+        set group [odb::dbGroup_create $fence eco_fence]
         foreach inst $spread {
-            lassign $position($inst) sum_x sum_y
-            set count 1
-            foreach other [dict get $neighbours $inst] {
-                if {[info exists position($other)]} {
-                    lassign $position($other) x y
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                    incr count
+            $group addInst $inst
+        }
+    }
+    global_placement -skip_initial_place -density $eco_density -pad_left $cell_padding -pad_right $cell_padding
+    foreach inst $firmed {
+        $inst setPlacementStatus PLACED
+    }
+    # The fence goes ahead of legalization: with it the detailed placer
+    # crashed in its padding check (signal 11 in checkPadding)
+    if {$fence ne ""} {
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $fence
+    }
+    legalize $new_cells 1
+} elseif {$eco_placer eq "deal"} {
+    # The ECO area alone cannot take the patch. Filled to 83% of its rows,
+    # under the frozen wires that cross it on their way to the signal banks,
+    # the global route overflowed, and without adjustment it ended but the
+    # detailed route's first pass had done a tenth of its work after eight
+    # minutes. The cells therefore take free rows in bins of 20 um around the
+    # area, nearest first, each bin filled to at most eco_fill of its row area
+    # with frozen and new cells together. The rest of the room is left for
+    # the tree and repair buffers, which add about a sixth.
+    set eco_fill 0.6
+    set bin_width 20.0
+    set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
+    set bin_height [expr {5 * $row_height}]
+
+    proc cell_area {inst} {
+        return [expr {[microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    }
+
+    proc bin_of {x y} {
+        global core_x0 core_y0 bin_width bin_height
+        return [list [expr {int(floor(($x - $core_x0) / $bin_width))}] [expr {int(floor(($y - $core_y0) / $bin_height))}]]
+    }
+
+    set row_area {}
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        set x0 [microns [$box xMin]]
+        set x1 [microns [$box xMax]]
+        lassign [bin_of $x0 [microns [$box yMin]]] column_first bin_y
+        lassign [bin_of [expr {$x1 - 0.001}] [microns [$box yMin]]] column_last
+        for {set column $column_first} {$column <= $column_last} {incr column} {
+            set left  [expr {max($x0, $core_x0 + $column * $bin_width)}]
+            set right [expr {min($x1, $core_x0 + ($column + 1) * $bin_width)}]
+            dict set row_area "$column $bin_y" [expr {[dict exists $row_area "$column $bin_y"] \
+                ? [dict get $row_area "$column $bin_y"] + ($right - $left) * $row_height : ($right - $left) * $row_height}]
+        }
+    }
+    set taken {}
+    foreach inst [[block] getInsts] {
+        if {[dict exists $is_new $inst] || ![$inst isPlaced] || ![[$inst getMaster] isCore]} {
+            continue
+        }
+        set bin [bin_of {*}[inst_center $inst]]
+        set area [cell_area $inst]
+        dict set taken $bin [expr {[dict exists $taken $bin] ? [dict get $taken $bin] + $area : $area}]
+    }
+
+    set need 0.0
+    foreach inst $spread {
+        set need [expr {$need + [cell_area $inst]}]
+    }
+    set candidates {}
+    dict for {bin area} $row_area {
+        lassign $bin column bin_y
+        set x [expr {$core_x0 + ($column + 0.5) * $bin_width}]
+        set y [expr {$core_y0 + ($bin_y + 0.5) * $bin_height}]
+        set room [expr {$eco_fill * $area - ([dict exists $taken $bin] ? [dict get $taken $bin] : 0.0)}]
+        if {$room <= 0} {
+            continue
+        }
+        set distance [expr {max($area_x0 - $x, 0, $x - $area_x1) + max($area_y0 - $y, 0, $y - $area_y1)}]
+        lappend candidates [list $distance $column $bin_y $room]
+    }
+    set bins {}
+    set room_total 0.0
+    foreach candidate [lsort -real -index 0 $candidates] {
+        if {$room_total >= $need} {
+            break
+        }
+        lassign $candidate distance column bin_y room
+        dict set bins $column $bin_y $room
+        set room_total [expr {$room_total + $room}]
+    }
+    record eco_patch eco_spread_distance_um [format %.0f $distance]
+
+    # Cells are dealt to the bins' columns in the order of their x, and
+    # within a column to its bins in the order of their y, each bin taking its
+    # share of the room. Dealing alone keeps only the order of the cells, so
+    # it alternates with passes that draw each cell to the mean place of its
+    # neighbours, until connected cells lie close together.
+    proc deal {insts} {
+        global bins position core_x0 core_y0 bin_width bin_height need room_total
+        set by_x [lmap item [lsort -real -index 1 [lmap inst $insts {list $inst [lindex $position($inst) 0]}]] {lindex $item 0}]
+        set scale [expr {$need / $room_total}]
+        set columns [lsort -integer [dict keys $bins]]
+        set index 0
+        foreach column $columns {
+            set column_room 0.0
+            dict for {bin_y room} [dict get $bins $column] {
+                set column_room [expr {$column_room + $room * $scale}]
+            }
+            set members {}
+            set filled 0.0
+            while {$index < [llength $by_x] && ($filled < $column_room || $column == [lindex $columns end])} {
+                set inst [lindex $by_x $index]
+                lappend members $inst
+                set filled [expr {$filled + [cell_area $inst]}]
+                incr index
+            }
+            set by_y [lmap item [lsort -real -index 1 [lmap inst $members {list $inst [lindex $position($inst) 1]}]] {lindex $item 0}]
+            set bin_list [lsort -integer [dict keys [dict get $bins $column]]]
+            set member 0
+            foreach bin_y $bin_list {
+                set bin_room [expr {[dict get $bins $column $bin_y] * $scale}]
+                set placed {}
+                set filled 0.0
+                while {$member < [llength $by_y] && ($filled < $bin_room || $bin_y == [lindex $bin_list end])} {
+                    set inst [lindex $by_y $member]
+                    lappend placed $inst
+                    set filled [expr {$filled + [cell_area $inst]}]
+                    incr member
+                }
+                set slot 0
+                foreach inst $placed {
+                    set position($inst) [list [expr {$core_x0 + ($column + ($slot + 0.5) / [llength $placed]) * $bin_width}] \
+                        [expr {$core_y0 + ($bin_y + 0.5) * $bin_height}]]
+                    incr slot
                 }
             }
-            set position($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         }
     }
+
+    for {set round 0} {$round < 10} {incr round} {
+        deal $spread
+        for {set pass 0} {$pass < 3} {incr pass} {
+            foreach inst $spread {
+                lassign $position($inst) sum_x sum_y
+                set count 1
+                foreach other [dict get $neighbours $inst] {
+                    if {[info exists position($other)]} {
+                        lassign $position($other) x y
+                        set sum_x [expr {$sum_x + $x}]
+                        set sum_y [expr {$sum_y + $y}]
+                        incr count
+                    }
+                }
+                set position($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            }
+        }
+    }
+    deal $spread
+    foreach inst $spread {
+        place_at $inst {*}$position($inst)
+    }
+    legalize $new_cells 1
+} else {
+    fail "eco_placer is $eco_placer, not deal or gpl"
 }
-deal $spread
-foreach inst $spread {
-    place_at $inst {*}$position($inst)
-}
-legalize $new_cells 1
 
 proc count_inside {insts} {
     global area_x0 area_y0 area_x1 area_y1
@@ -684,6 +730,7 @@ proc build_tree {sinks tap name} {
         }
     }
     [lindex $loads 0] connect $tap
+    set ::tree_root [lindex $loads 0]
     return $level
 }
 
@@ -703,6 +750,7 @@ proc tree_levels {count} {
 # same clock, as many buffers up as the new path has stages, so that both
 # see the same number of cells: a gate and its tree count as two more.
 set clock_buffers {}
+set balance_trees {}
 set gate_index 0
 dict for {gate registers} $gated_registers {
     set output [[$gate findITerm GCLK] getNet]
@@ -731,10 +779,159 @@ dict for {top pairs} $by_top {
     lassign [clock_tap [[$reference findITerm CLK] getNet] $stages] tap passed
     set levels [build_tree $sinks $tap eco_clock_$tree_index]
     puts "clock tree $tree_index: [llength $sinks] sinks, $levels levels, on [$tap getName]"
+    set registers {}
+    foreach sink $sinks {
+        if {[dict exists $gated_registers $sink]} {
+            lappend registers {*}[dict get $gated_registers $sink]
+        } else {
+            lappend registers $sink
+        }
+    }
+    lappend balance_trees [list $tree_root $reference $registers]
     incr tree_index
 }
 legalize $clock_buffers
 record eco_patch clock_buffers [llength $clock_buffers]
+
+# ===========================================================================
+# Clock taps
+# ===========================================================================
+
+# A tap a fixed number of buffers up missed: in run E1 the new registers
+# were clocked up to 2.3 ns after the frozen ones at the slow corner and
+# spread over 1.04 ns at the fast corner, since the new trees' wires and
+# the distance from the reference register to the new cells were not
+# counted. Each tree's root now moves, on placement estimates, to the
+# frozen clock net whose arrival, plus the tree's own
+# insertion delay, comes nearest to the mean arrival at the frozen
+# registers of that clock around the tree's registers. Candidates are the
+# outputs of frozen clock buffers within balance_radius of the tree's
+# root buffer, below the same clock gate (or none) as the reference
+# register, with room for one more load under the tree's fanout of eight.
+set balance_radius 150.0
+proc sta_pin {iterm} {
+    return [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+proc net_arrival {net} {
+    return [rise_arrival [sta_pin [driver_of $net]]]
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+set frozen_flops {}
+set frozen_clock_nets {}
+foreach inst [[block] getInsts] {
+    if {[dict exists $is_new $inst] || [lsearch -exact $clock_buffers $inst] >= 0} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master in [dict values $scan_flop_map]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+            lappend frozen_flops [list $inst [inst_center $inst] $net]
+        }
+    } elseif {[is_buffer $inst]} {
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend frozen_clock_nets [list $net [inst_center $inst]]
+        }
+    }
+}
+set root_of {}
+proc cached_root {net} {
+    global root_of
+    if {![dict exists $root_of $net]} {
+        set driver [clock_root $net]
+        dict set root_of $net [expr {$driver eq "" ? "" : [$driver getInst]}]
+    }
+    return [dict get $root_of $net]
+}
+
+set top_of {}
+proc cached_top {net} {
+    global top_of
+    if {![dict exists $top_of $net]} {
+        set driver [clock_top $net]
+        dict set top_of $net [expr {$driver eq "" ? "" : [$driver getInst]}]
+    }
+    return [dict get $top_of $net]
+}
+
+# Target arrival of each tree: the frozen registers of its clock round it
+estimate_parasitics -placement
+set targets {}
+foreach tree $balance_trees {
+    lassign $tree root_input reference registers
+    set root [cached_root [[$reference findITerm CLK] getNet]]
+    lassign [centroid $registers] cx cy
+    set nearby {}
+    foreach entry $frozen_flops {
+        lassign $entry inst spot net
+        lassign $spot x y
+        if {abs($x - $cx) + abs($y - $cy) <= 2 * $balance_radius && [cached_root $net] eq $root} {
+            lappend nearby [rise_arrival [sta_pin [$inst findITerm CLK]]]
+        }
+    }
+    if {[llength $nearby] == 0} {
+        set nearby [list [rise_arrival [sta_pin [$reference findITerm CLK]]]]
+    }
+    lappend targets [mean $nearby]
+}
+
+# Mean arrival at a tree's registers less its target
+proc tree_offsets {} {
+    global balance_trees targets
+    set offsets {}
+    foreach tree $balance_trees target $targets {
+        set registers [lindex $tree 2]
+        lappend offsets [expr {[mean [lmap inst $registers {rise_arrival [sta_pin [$inst findITerm CLK]]}]] - $target}]
+    }
+    return $offsets
+}
+proc largest_offset {offsets} {
+    return [format %.3f [tcl::mathfunc::max 0.0 {*}[lmap offset $offsets {expr {abs($offset)}}]]]
+}
+set offsets [tree_offsets]
+record eco_patch clock_offset_before_ns [largest_offset $offsets]
+
+for {set round 0} {$round < 3} {incr round} {
+    set moved_taps 0
+    foreach tree $balance_trees offset $offsets {
+        lassign $tree root_input reference registers
+        set top [cached_top [[$reference findITerm CLK] getNet]]
+        set tap [$root_input getNet]
+        set want [expr {[net_arrival $tap] - $offset}]
+        lassign [inst_center [$root_input getInst]] rx ry
+        set best $tap
+        set best_error [expr {abs($offset)}]
+        foreach entry $frozen_clock_nets {
+            lassign $entry net spot
+            lassign $spot x y
+            if {abs($x - $rx) + abs($y - $ry) > $balance_radius || [load_count $net] >= $cts_cluster_size
+                || [cached_top $net] ne $top} {
+                continue
+            }
+            set error [expr {abs([net_arrival $net] - $want)}]
+            if {$error < $best_error - 0.02} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best ne $tap} {
+            $root_input disconnect
+            $root_input connect $best
+            incr moved_taps
+        }
+    }
+    puts "clock taps, round $round: $moved_taps moved"
+    if {$moved_taps == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    set offsets [tree_offsets]
+}
+record eco_patch clock_offset_after_ns [largest_offset $offsets]
+record eco_patch clock_trees [llength $balance_trees]
 
 # ===========================================================================
 # Scan
@@ -876,61 +1073,84 @@ dict for {name value} $changed_nets {
 set held_insts {}
 foreach inst [[block] getInsts] {
     if {![dict exists $free $inst] && ![$inst isDoNotTouch] && [[$inst getMaster] isCore]} {
-        $inst setDoNotTouch 1
         lappend held_insts $inst
     }
 }
 set held_nets {}
 foreach net [[block] getNets] {
     if {![dict exists $changed_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
-        $net setDoNotTouch 1
         lappend held_nets $net
     }
 }
-
-set held {}
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set held [$inst getName] [[$inst getMaster] getName]
+proc hold_unchanged {value} {
+    global held_insts held_nets
+    foreach inst $held_insts {
+        $inst setDoNotTouch $value
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch $value
     }
 }
+
+# Sizing and buffering within the change, on the estimates that are set.
+# Pin swaps and buffer removal would rewire held nets, so setup repair
+# only sizes and buffers.
+proc repair_change {} {
+    global fixed_delay_cells repair_slew_margin repair_cap_margin closure_setup_margin
+    global hold_cells closure_hold_margin
+    hold_unchanged 1
+    lock_frozen LOCKED
+    set_dont_touch [get_cells $fixed_delay_cells]
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup -setup_margin $closure_setup_margin -repair_tns 100 -max_passes 5 \
+        -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+    unset_dont_touch [get_cells $fixed_delay_cells]
+    report_checks -path_delay max -scenes slow -digits 3
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $closure_hold_margin -max_buffer_percent 2
+    set_dont_use $hold_cells
+    lock_frozen PLACED
+    hold_unchanged 0
+}
+
+# The frozen cells are locked while the resizer works: on the global
+# routes its repair legalizes every placed cell, and in a trial on T42's
+# database that moved 1,280 frozen cells by a few sites
+proc lock_frozen {status} {
+    global frozen_cells
+    foreach inst [[block] getInsts] {
+        if {[dict exists $frozen_cells [$inst getName]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+            $inst setPlacementStatus $status
+        }
+    }
+}
+
+# Cells that the repairs added or resized since placed_masters gave the
+# dictionary are legalized, the rest held
+proc legalize_repairs {held} {
+    set movable {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set name [$inst getName]
+        if {![dict exists $held $name] || [dict get $held $name] ne [[$inst getMaster] getName]} {
+            lappend movable $inst
+        }
+    }
+    legalize $movable
+}
+
+set held [placed_masters]
 
 estimate_parasitics -placement
 record eco_patch setup_wns_patched_ns [format %.3f [sta::worst_slack -max -corner slow]]
 record eco_patch hold_wns_patched_ns  [format %.3f [sta::worst_slack -min -corner fast]]
 
-# Pin swaps and buffer removal would rewire held nets, so setup repair
-# only sizes and buffers.
-set_dont_touch [get_cells $fixed_delay_cells]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $closure_setup_margin -repair_tns 100 -max_passes 5 \
-    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp
-unset_dont_touch [get_cells $fixed_delay_cells]
-report_checks -path_delay max -scenes slow -digits 3
-
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $closure_hold_margin -max_buffer_percent 2
-set_dont_use $hold_cells
-
-foreach inst $held_insts {
-    $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
-
-# Cells that the repairs added or resized are legalized, the rest held
-set movable {}
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-        continue
-    }
-    set name [$inst getName]
-    if {![dict exists $held $name] || [dict get $held $name] ne [[$inst getMaster] getName]} {
-        lappend movable $inst
-    }
-}
-legalize $movable
+repair_change
+record eco_patch setup_wns_repaired_ns [format %.3f [sta::worst_slack -max -corner slow]]
+record eco_patch hold_wns_repaired_ns  [format %.3f [sta::worst_slack -min -corner fast]]
+legalize_repairs $held
 record eco_patch cells_in_eco_area_final [count_inside [[block] getInsts]]
 
 # ===========================================================================
@@ -953,6 +1173,35 @@ dict for {name pins} $pins_after {
 record eco_patch rerouted_nets [llength $changed]
 
 global_route -end_incremental -verbose -congestion_report_file $build_dir/eco_patch.congestion.rpt
+
+# Timing on the global routes, which show the detours round crowded bins
+# that the placement estimates of the repair miss
+estimate_parasitics -global_routing
+record eco_patch setup_wns_grt_ns [format %.3f [sta::worst_slack -max -corner slow]]
+record eco_patch hold_wns_grt_ns  [format %.3f [sta::worst_slack -min -corner fast]]
+
+# A second round of repair on the global routes, whose detours the first
+# round's placement estimates miss (runs on T42's database: +0.0 ns on
+# placement estimates read -4.3 ns on the global routes). The router
+# routes the nets that the round changes within its own session.
+set held [placed_masters]
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_change
+legalize_repairs $held
+global_route -end_incremental -verbose -congestion_report_file $build_dir/eco_patch.congestion2.rpt
+estimate_parasitics -global_routing
+record eco_patch setup_wns_grt2_ns [format %.3f [sta::worst_slack -max -corner slow]]
+record eco_patch hold_wns_grt2_ns  [format %.3f [sta::worst_slack -min -corner fast]]
+
+set pins_after [net_pins]
+set changed {}
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend changed $name
+    }
+}
+record eco_patch rerouted_nets_round2 [llength $changed]
 
 # A changed net that the router did not see would keep its old wire
 set stale 0
@@ -1076,6 +1325,15 @@ foreach inst [[block] getInsts] {
         incr moved
     }
 }
+# The frozen cells with their masters and places, for the comparison
+# after the ECO's sizing stage
+set handle [open $build_dir/frozen_cells.txt w]
+dict for {name entry} $frozen_cells {
+    lassign $entry old_master old_origin old_orient
+    puts $handle [list $name $old_master {*}$old_origin $old_orient]
+}
+close $handle
+
 set handle [open $build_dir/eco_removed.txt w]
 set removed 0
 dict for {name entry} $frozen_cells {

@@ -17,3 +17,6 @@ set antenna_buffer         sg13g2_buf_8
 set sizing_buffer          sg13g2_buf_4
 set sizing_buffer_wire_cap 0.025
 set sizing_buffer_max      20
+
+# Worst paths searched for such gates
+set sizing_paths           100

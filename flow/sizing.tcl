@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # sizing.tcl : setup repair by gate sizing on the closure database's own
-# extraction, and hold repair after it
+# extraction, and hold repair after it (also the ECO's sizing stage)
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
@@ -18,11 +18,25 @@ source $::env(FLOW_DIR)/repair.tcl
 # swaps, new buffers and removed buffers are left out, since their nets
 # would carry no wire (a trial with pin swaps read +0.098 ns in the
 # repair's view and -0.101 ns after reading the parasitics anew).
-load_checkpoint closure
+#
+# The stage sizes the closure database (stage sizing), or the ECO's routed
+# database (stage eco_sizing, from flow/eco_sizing.tcl), each on the
+# extraction of the database that it loads
+if {![info exists sizing_stage]} {
+    set sizing_stage sizing
+    set sizing_from  closure
+}
+if {[info exists sizing_overrides]} {
+    dict for {name value} $sizing_overrides {
+        set $name $value
+    }
+}
+set sizing_spef $build_dir/$sizing_from.spef
+load_checkpoint $sizing_from
 read_constraints
 set_dont_use $closure_dont_use
 set_propagated_clock [all_clocks]
-read_corner_spef $build_dir/closure.spef
+read_corner_spef $sizing_spef
 
 # Worst setup and hold slack and setup TNS over both corners, as the
 # timing engine reports them
@@ -39,9 +53,10 @@ proc report_figure {command pattern} {
     return $value
 }
 proc slack_figures {suffix} {
-    record sizing setup_wns_ns_$suffix [report_figure {report_worst_slack -max -digits 3} {worst slack max}]
-    record sizing setup_tns_ns_$suffix [report_figure {report_tns -max -digits 3} {tns max}]
-    record sizing hold_wns_ns_$suffix  [report_figure {report_worst_slack -min -digits 3} {worst slack min}]
+    global sizing_stage
+    record $sizing_stage setup_wns_ns_$suffix [report_figure {report_worst_slack -max -digits 3} {worst slack max}]
+    record $sizing_stage setup_tns_ns_$suffix [report_figure {report_tns -max -digits 3} {tns max}]
+    record $sizing_stage hold_wns_ns_$suffix  [report_figure {report_worst_slack -min -digits 3} {worst slack min}]
 }
 slack_figures before
 
@@ -60,7 +75,7 @@ global_route -start_incremental
 # wire. Diodes did not clear these: on run T32's closure database three
 # rounds of them, placed beside the gate, took one net from 202.35 to
 # 212.73 on Metal2.
-set antenna_report $build_dir/sizing.antenna.rpt
+set antenna_report $build_dir/$sizing_stage.antenna.rpt
 file delete -force $antenna_report
 set antenna_nets [check_antennas -report_file $antenna_report]
 set antenna_pins {}
@@ -89,7 +104,7 @@ foreach pin $antenna_pins {
     insert_buffer -buffer_cell $antenna_buffer -load_pins [get_pins "[string map {\\ ""} $inst_name]/$pin_name"] \
         -location [list $x $y] -buffer_name antenna_buffer
 }
-record sizing antenna_buffers [llength $antenna_pins]
+record $sizing_stage antenna_buffers [llength $antenna_pins]
 
 # ===========================================================================
 # Capacitance after closure's reroute
@@ -148,7 +163,7 @@ foreach inst [[block] getInsts] {
         }
     }
 }
-record sizing capacitance_upsized $upsized
+record $sizing_stage capacitance_upsized $upsized
 
 # ===========================================================================
 # Sizing and hold repair
@@ -170,7 +185,7 @@ dict for {name master} $held {
         incr resized
     }
 }
-record sizing resized_cells $resized
+record $sizing_stage resized_cells $resized
 
 # ===========================================================================
 # Buffers behind weak drivers
@@ -199,7 +214,7 @@ proc largest_size {master} {
 }
 
 set weak_pins {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count $sizing_paths -endpoint_path_count 1 \
                   -slack_max $sizing_setup_margin] {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -235,7 +250,7 @@ proc spef_names {text} {
 set buffered {}
 if {[llength $weak_pins] > 0} {
     set before [report_figure {report_worst_slack -max -digits 3} {worst slack max}]
-    set handle [open $build_dir/closure.spef]
+    set handle [open $sizing_spef]
     set spef [read $handle]
     close $handle
     set spef_index [spef_names $spef]
@@ -245,7 +260,7 @@ if {[llength $weak_pins] > 0} {
         set net_name [get_full_name [get_nets -of_objects $pin]]
         set cell_name [string map {\\ ""} [get_full_name $cell]]
         if {![dict exists $spef_index $cell_name] || ![dict exists $spef_index [string map {\\ ""} $net_name]]} {
-            fail "closure.spef: no name for $cell_name or $net_name"
+            fail "[file tail $sizing_spef]: no name for $cell_name or $net_name"
         }
         set driver_index [dict get $spef_index $cell_name]
         set net_index [dict get $spef_index [string map {\\ ""} $net_name]]
@@ -260,7 +275,7 @@ if {[llength $weak_pins] > 0} {
         set start [string first $header $spef]
         set end [string first "\n*END" $spef $start]
         if {$start < 0 || $end < 0} {
-            fail "closure.spef: no section for net $net_name"
+            fail "[file tail $sizing_spef]: no section for net $net_name"
         }
         set driver "*$driver_index:[lindex [split $pin_name /] end]"
         set section [string range $spef $start $end]
@@ -268,20 +283,20 @@ if {[llength $weak_pins] > 0} {
             "\\1$sizing_buffer" section
         set spef [string replace $spef $start $end $section]
     }
-    set handle [open $build_dir/sizing_view.spef w]
+    set handle [open $build_dir/${sizing_stage}_view.spef w]
     puts -nonewline $handle $spef
     close $handle
-    read_corner_spef $build_dir/sizing_view.spef
+    read_corner_spef $build_dir/${sizing_stage}_view.spef
     size_up
     set after [report_figure {report_worst_slack -max -digits 3} {worst slack max}]
     puts "sizing: [llength $buffered] buffers behind weak drivers, worst slack $before -> $after ns"
     if {$after <= $before} {
         remove_buffers [get_cells $buffered]
-        read_corner_spef $build_dir/closure.spef
+        read_corner_spef $sizing_spef
         set buffered {}
     }
 }
-record sizing weak_driver_buffers [llength $buffered]
+record $sizing_stage weak_driver_buffers [llength $buffered]
 
 # Hold repair after the sizing, which speeds up paths that hold may need:
 # its buffers stand next to the pins that they delay, on short new nets
@@ -295,6 +310,6 @@ slack_figures view
 # Placement and routing of the changes
 # ===========================================================================
 
-route_repairs sizing $pins_before $held
+route_repairs $sizing_stage $pins_before $held
 
-save_checkpoint sizing
+save_checkpoint $sizing_stage
