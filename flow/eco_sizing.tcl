@@ -8,8 +8,11 @@
 # the ECO's routed database and sizes, buffers weak drivers, repairs hold
 # and routes the changes, as the sizing stage does for the frozen chip.
 # The patch leaves far more paths short than closure does, so more weak
-# drivers may get a buffer, found among more paths.
+# drivers may get a buffer, found among more paths. The reroute of the
+# changes took 0.387 ns from the worst path in a trial on run T42's
+# database (+0.313 ns in the stage's view, -0.074 ns on the extraction of
+# its result), more than the frozen chip's margin of 0.3 ns.
 set sizing_stage     eco_sizing
 set sizing_from      eco_route
-set sizing_overrides {sizing_buffer_max 400 sizing_paths 2000}
+set sizing_overrides {sizing_buffer_max 400 sizing_paths 2000 sizing_setup_margin 0.6}
 source $::env(FLOW_DIR)/sizing.tcl
