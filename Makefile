@@ -429,6 +429,11 @@ $(ECO)/final/antthrush.gds: $(ECO)/eco_final.odb scripts/gds.py flow/gds_fill.to
 
 eco: $(ECO)/final/antthrush.gds
 
+eco-pictures: $(ECO)/eco_final.odb
+	@mkdir -p runs
+	@klayout -zz -r scripts/layout_picture.py -rd def=$(ECO)/final/antthrush.def -rd png=$(ROOT)/runs/eco_routed.png -rd width=2000
+	@klayout -zz -r scripts/layout_picture.py -rd def=$(ECO)/final/antthrush.def -rd png=$(ROOT)/runs/eco_routed_small.png -rd width=480
+
 # Timing of the ECO database in each mode, on its extracted parasitics
 eco-timing: $(ECO)/eco_final.odb
 	@for pair in $(MODE_SDC); do \

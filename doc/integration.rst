@@ -8,7 +8,7 @@ the interface specification (``interface.rst``), and the pad list with
 the package pinout in ``pinout.rst``. Timing figures at the pins are the
 budgets of the sign-off constraints (``constraints/antthrush_func.sdc``
 and ``constraints/antthrush_shift.sdc``); whether the layout meets them
-is recorded in the README's targets table and in section 7 below.
+is recorded in the README's targets table and in section 8 below.
 
 1. Supplies
 ===========
@@ -103,8 +103,9 @@ next rising edge at 20 MHz.
 5. Scan
 =======
 
-Four scan chains of 1,797 to 1,798 registers (run T24) run on ``core_clk`` with
-``scan_mode`` = 1. The tester runs shift at 25 MHz (40 ns period), drives
+Four scan chains run on ``core_clk`` with ``scan_mode`` = 1: 1,797 to
+1,798 registers long in revision 1 (run T42) and 1,945 to 1,948 in
+revision 2 (run E4), whose new registers join the same four chains. The tester runs shift at 25 MHz (40 ns period), drives
 ``scan_in[3:0]`` and ``scan_en`` 16 ns after the ``core_clk`` rising edge
 (40% of the period) and samples ``scan_out[3:0]`` 16 ns before the next
 rising edge. In scan mode the sample and SPI registers also run on
@@ -128,11 +129,37 @@ flush of every chain on the final netlist).
 - ``scan_mode`` and ``scan_en`` are static in normal operation; tie them
   to ``IOVSS`` through the board, not through a floating connector.
 
-7. What is not signed off
+7. Revisions
+============
+
+Two databases are built from the same floorplan and pad ring:
+revision 1, the frozen chip, and revision 2, the same routed chip with
+the second-peak search added by an engineering change
+(``interface.rst`` section 6). ``CONFIG[15:8]`` tells them apart. The
+pads, their order, the die and the macros are the same in both, so the
+pinout, the supplies and the budgets above hold for both. A board for
+revision 1 takes revision 2 unchanged; the host reads the second peak
+at 0x50 to 0x5F only when ``CONFIG[15:8]`` reads 2.
+
+8. What is not signed off
 =========================
 
 The state of every sign-off item, with the run and commit of its figure,
-is in the README's targets table and in ``signoff/pending``. Items still
-open at the time of writing are listed there with their cause; a board
-design should not rely on margins beyond the budgets above until the
-README states SIGNOFF PASS for the database it uses.
+is in the README's targets table and in ``signoff/pending``. At the time
+of writing these items are open:
+
+- The routing item ``top_layer`` of the sign-off command counts the
+  signal pads' bond pads on TopMetal2 as wires above Metal5. This is a
+  tool row in ``signoff/pending`` for both revisions. ``make check-route``
+  stands in and shows that no routed signal wire leaves Metal1 to Metal5.
+- Revision 2 is signed off on a copy of revision 1's database from run
+  T42 (run E4). No full ``make signoff`` from an empty build folder has
+  yet built both revisions in one run.
+- The input and output budgets of section 4 are the sign-off
+  constraints' own. The pads' delays into the board load are read from
+  the kit's pad library at its three corners. No board-level
+  simulation has been run.
+
+A board design should not rely on margins beyond the budgets above until
+the README states SIGNOFF PASS, or SIGNOFF OPEN with only tool rows, for
+the database it uses.

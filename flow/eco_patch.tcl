@@ -438,11 +438,12 @@ for {set pass 0} {$pass < 12} {incr pass} {
 # The new cells fall into clusters joined by the nets that new cells
 # drive. A cluster without a new register rebuilds the input of a frozen
 # register elsewhere in the chip (a few changed inputs lie far from the
-# peak search), so it stays at its mean place, among the cells it serves.
-# So does a logic cell whose mean place lies more than 500 um outside the
-# ECO area: the rebuilt read multiplexer of the register file holds the
-# frozen read registers' own outputs, which the code banks separate from
-# the ECO area. New registers always go to the area.
+# peak search), so it starts at its mean place, among the cells it serves,
+# and stays outside the fence of the ECO area. So does a logic cell whose
+# mean place lies more than 500 um outside the ECO area: the rebuilt read
+# multiplexer of the register file holds the frozen read registers' own
+# outputs, which the code banks separate from the ECO area. New registers
+# always go into the fence.
 proc cluster_root {inst} {
     global cluster_parent
     while {$cluster_parent($inst) ne $inst} {
@@ -490,194 +491,41 @@ record eco_patch cells_placed_remote [llength $remote]
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 
-# Two placers are written. "deal" spreads the cells in bins round the ECO
-# area by their order and mean places (run E1). "gpl" runs global
-# placement on the new cells alone, the frozen cells fixed, at the
-# placement stage's density and padding, within the ECO area widened by
-# eco_fence_margin on each side when that is not empty.
-if {$eco_placer eq "gpl"} {
-    set firmed {}
-    foreach inst [[block] getInsts] {
-        if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend firmed $inst
-        }
+# The new cells are placed by global placement, alone, with the frozen
+# cells locked, at the placement stage's padding, within the ECO area
+# widened by eco_fence_margin on each side. Run E1 instead dealt them into
+# bins round the area at 60% of the row area; their routes then went
+# round the crowded area, up to seven times their length
+# (runs/r11_eco_first_route.rst).
+set locked_frozen {}
+foreach inst [[block] getInsts] {
+    if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked_frozen $inst
     }
-    foreach inst $new_cells {
-        place_at $inst {*}$position($inst)
-    }
-    set fence ""
-    if {$eco_fence_margin ne ""} {
-        set fence [odb::dbRegion_create [block] eco_fence]
-        $fence setRegionType INCLUSIVE
-        odb::dbBox_create $fence [dbu [expr {max($area_x0 - $eco_fence_margin, $core_x0)}]] \
-            [dbu [expr {max($area_y0 - $eco_fence_margin, $core_y0)}]] \
-            [dbu [expr {min($area_x1 + $eco_fence_margin, $core_x1)}]] \
-            [dbu [expr {min($area_y1 + $eco_fence_margin, $core_y1)}]]
-        set group [odb::dbGroup_create $fence eco_fence]
-        foreach inst $spread {
-            $group addInst $inst
-        }
-    }
-    global_placement -skip_initial_place -density $eco_density -pad_left $cell_padding -pad_right $cell_padding
-    foreach inst $firmed {
-        $inst setPlacementStatus PLACED
-    }
-    # The fence goes ahead of legalization: with it the detailed placer
-    # crashed in its padding check (signal 11 in checkPadding)
-    if {$fence ne ""} {
-        odb::dbGroup_destroy $group
-        odb::dbRegion_destroy $fence
-    }
-    legalize $new_cells 1
-} elseif {$eco_placer eq "deal"} {
-    # The ECO area alone cannot take the patch. Filled to 83% of its rows,
-    # under the frozen wires that cross it on their way to the signal banks,
-    # the global route overflowed, and without adjustment it ended but the
-    # detailed route's first pass had done a tenth of its work after eight
-    # minutes. The cells therefore take free rows in bins of 20 um around the
-    # area, nearest first, each bin filled to at most eco_fill of its row area
-    # with frozen and new cells together. The rest of the room is left for
-    # the tree and repair buffers, which add about a sixth.
-    set eco_fill 0.6
-    set bin_width 20.0
-    set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
-    set bin_height [expr {5 * $row_height}]
-
-    proc cell_area {inst} {
-        return [expr {[microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
-    }
-
-    proc bin_of {x y} {
-        global core_x0 core_y0 bin_width bin_height
-        return [list [expr {int(floor(($x - $core_x0) / $bin_width))}] [expr {int(floor(($y - $core_y0) / $bin_height))}]]
-    }
-
-    set row_area {}
-    foreach row [[block] getRows] {
-        set box [$row getBBox]
-        set x0 [microns [$box xMin]]
-        set x1 [microns [$box xMax]]
-        lassign [bin_of $x0 [microns [$box yMin]]] column_first bin_y
-        lassign [bin_of [expr {$x1 - 0.001}] [microns [$box yMin]]] column_last
-        for {set column $column_first} {$column <= $column_last} {incr column} {
-            set left  [expr {max($x0, $core_x0 + $column * $bin_width)}]
-            set right [expr {min($x1, $core_x0 + ($column + 1) * $bin_width)}]
-            dict set row_area "$column $bin_y" [expr {[dict exists $row_area "$column $bin_y"] \
-                ? [dict get $row_area "$column $bin_y"] + ($right - $left) * $row_height : ($right - $left) * $row_height}]
-        }
-    }
-    set taken {}
-    foreach inst [[block] getInsts] {
-        if {[dict exists $is_new $inst] || ![$inst isPlaced] || ![[$inst getMaster] isCore]} {
-            continue
-        }
-        set bin [bin_of {*}[inst_center $inst]]
-        set area [cell_area $inst]
-        dict set taken $bin [expr {[dict exists $taken $bin] ? [dict get $taken $bin] + $area : $area}]
-    }
-
-    set need 0.0
-    foreach inst $spread {
-        set need [expr {$need + [cell_area $inst]}]
-    }
-    set candidates {}
-    dict for {bin area} $row_area {
-        lassign $bin column bin_y
-        set x [expr {$core_x0 + ($column + 0.5) * $bin_width}]
-        set y [expr {$core_y0 + ($bin_y + 0.5) * $bin_height}]
-        set room [expr {$eco_fill * $area - ([dict exists $taken $bin] ? [dict get $taken $bin] : 0.0)}]
-        if {$room <= 0} {
-            continue
-        }
-        set distance [expr {max($area_x0 - $x, 0, $x - $area_x1) + max($area_y0 - $y, 0, $y - $area_y1)}]
-        lappend candidates [list $distance $column $bin_y $room]
-    }
-    set bins {}
-    set room_total 0.0
-    foreach candidate [lsort -real -index 0 $candidates] {
-        if {$room_total >= $need} {
-            break
-        }
-        lassign $candidate distance column bin_y room
-        dict set bins $column $bin_y $room
-        set room_total [expr {$room_total + $room}]
-    }
-    record eco_patch eco_spread_distance_um [format %.0f $distance]
-
-    # Cells are dealt to the bins' columns in the order of their x, and
-    # within a column to its bins in the order of their y, each bin taking its
-    # share of the room. Dealing alone keeps only the order of the cells, so
-    # it alternates with passes that draw each cell to the mean place of its
-    # neighbours, until connected cells lie close together.
-    proc deal {insts} {
-        global bins position core_x0 core_y0 bin_width bin_height need room_total
-        set by_x [lmap item [lsort -real -index 1 [lmap inst $insts {list $inst [lindex $position($inst) 0]}]] {lindex $item 0}]
-        set scale [expr {$need / $room_total}]
-        set columns [lsort -integer [dict keys $bins]]
-        set index 0
-        foreach column $columns {
-            set column_room 0.0
-            dict for {bin_y room} [dict get $bins $column] {
-                set column_room [expr {$column_room + $room * $scale}]
-            }
-            set members {}
-            set filled 0.0
-            while {$index < [llength $by_x] && ($filled < $column_room || $column == [lindex $columns end])} {
-                set inst [lindex $by_x $index]
-                lappend members $inst
-                set filled [expr {$filled + [cell_area $inst]}]
-                incr index
-            }
-            set by_y [lmap item [lsort -real -index 1 [lmap inst $members {list $inst [lindex $position($inst) 1]}]] {lindex $item 0}]
-            set bin_list [lsort -integer [dict keys [dict get $bins $column]]]
-            set member 0
-            foreach bin_y $bin_list {
-                set bin_room [expr {[dict get $bins $column $bin_y] * $scale}]
-                set placed {}
-                set filled 0.0
-                while {$member < [llength $by_y] && ($filled < $bin_room || $bin_y == [lindex $bin_list end])} {
-                    set inst [lindex $by_y $member]
-                    lappend placed $inst
-                    set filled [expr {$filled + [cell_area $inst]}]
-                    incr member
-                }
-                set slot 0
-                foreach inst $placed {
-                    set position($inst) [list [expr {$core_x0 + ($column + ($slot + 0.5) / [llength $placed]) * $bin_width}] \
-                        [expr {$core_y0 + ($bin_y + 0.5) * $bin_height}]]
-                    incr slot
-                }
-            }
-        }
-    }
-
-    for {set round 0} {$round < 10} {incr round} {
-        deal $spread
-        for {set pass 0} {$pass < 3} {incr pass} {
-            foreach inst $spread {
-                lassign $position($inst) sum_x sum_y
-                set count 1
-                foreach other [dict get $neighbours $inst] {
-                    if {[info exists position($other)]} {
-                        lassign $position($other) x y
-                        set sum_x [expr {$sum_x + $x}]
-                        set sum_y [expr {$sum_y + $y}]
-                        incr count
-                    }
-                }
-                set position($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-            }
-        }
-    }
-    deal $spread
-    foreach inst $spread {
-        place_at $inst {*}$position($inst)
-    }
-    legalize $new_cells 1
-} else {
-    fail "eco_placer is $eco_placer, not deal or gpl"
 }
+foreach inst $new_cells {
+    place_at $inst {*}$position($inst)
+}
+set fence [odb::dbRegion_create [block] eco_fence]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence [dbu [expr {max($area_x0 - $eco_fence_margin, $core_x0)}]] \
+    [dbu [expr {max($area_y0 - $eco_fence_margin, $core_y0)}]] \
+    [dbu [expr {min($area_x1 + $eco_fence_margin, $core_x1)}]] \
+    [dbu [expr {min($area_y1 + $eco_fence_margin, $core_y1)}]]
+set group [odb::dbGroup_create $fence eco_fence]
+foreach inst $spread {
+    $group addInst $inst
+}
+global_placement -skip_initial_place -density $eco_density -pad_left $cell_padding -pad_right $cell_padding
+foreach inst $locked_frozen {
+    $inst setPlacementStatus PLACED
+}
+# The fence goes ahead of legalization: with it the detailed placer
+# crashed in its padding check (signal 11 in checkPadding)
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $fence
+legalize $new_cells 1
 
 proc count_inside {insts} {
     global area_x0 area_y0 area_x1 area_y1
@@ -837,24 +685,21 @@ foreach inst [[block] getInsts] {
         }
     }
 }
-set root_of {}
-proc cached_root {net} {
-    global root_of
-    if {![dict exists $root_of $net]} {
-        set driver [clock_root $net]
-        dict set root_of $net [expr {$driver eq "" ? "" : [$driver getInst]}]
+# The instance that clock_root or clock_top finds above a net, once a net
+set clock_drivers {}
+proc cached_driver {finder net} {
+    global clock_drivers
+    if {![dict exists $clock_drivers $finder $net]} {
+        set driver [$finder $net]
+        dict set clock_drivers $finder $net [expr {$driver eq "" ? "" : [$driver getInst]}]
     }
-    return [dict get $root_of $net]
+    return [dict get $clock_drivers $finder $net]
 }
-
-set top_of {}
+proc cached_root {net} {
+    return [cached_driver clock_root $net]
+}
 proc cached_top {net} {
-    global top_of
-    if {![dict exists $top_of $net]} {
-        set driver [clock_top $net]
-        dict set top_of $net [expr {$driver eq "" ? "" : [$driver getInst]}]
-    }
-    return [dict get $top_of $net]
+    return [cached_driver clock_top $net]
 }
 
 # Target arrival of each tree: the frozen registers of its clock round it
@@ -1163,13 +1008,16 @@ record eco_patch cells_in_eco_area_final [count_inside [[block] getInsts]]
 # then overflow and rip up without end: with 1,962 nets moved on the
 # frozen database, the session had not ended after 24 minutes, against
 # 0.4 s when the router destroyed the wires itself.
-set pins_after [net_pins]
-set changed {}
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        lappend changed $name
+proc changed_since {pins_before} {
+    set changed {}
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            lappend changed $name
+        }
     }
+    return $changed
 }
+set changed [changed_since $pins_before]
 record eco_patch rerouted_nets [llength $changed]
 
 global_route -end_incremental -verbose -congestion_report_file $build_dir/eco_patch.congestion.rpt
@@ -1181,9 +1029,10 @@ record eco_patch setup_wns_grt_ns [format %.3f [sta::worst_slack -max -corner sl
 record eco_patch hold_wns_grt_ns  [format %.3f [sta::worst_slack -min -corner fast]]
 
 # A second round of repair on the global routes, whose detours the first
-# round's placement estimates miss (runs on T42's database: +0.0 ns on
-# placement estimates read -4.3 ns on the global routes). The router
-# routes the nets that the round changes within its own session.
+# round's placement estimates miss (run E4: +0.472 ns on placement
+# estimates after the first round read -1.939 ns on the global routes,
+# and +0.039 ns after the second). The router routes the nets that the
+# round changes within its own session.
 set held [placed_masters]
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -1194,13 +1043,7 @@ estimate_parasitics -global_routing
 record eco_patch setup_wns_grt2_ns [format %.3f [sta::worst_slack -max -corner slow]]
 record eco_patch hold_wns_grt2_ns  [format %.3f [sta::worst_slack -min -corner fast]]
 
-set pins_after [net_pins]
-set changed {}
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        lappend changed $name
-    }
-}
+set changed [changed_since $pins_before]
 record eco_patch rerouted_nets_round2 [llength $changed]
 
 # A changed net that the router did not see would keep its old wire

@@ -2,17 +2,13 @@
 # settings_eco.tcl : placement of the second-peak ECO's cells
 # ---------------------------------------------------------------------------
 
-# Placer of the new cells: deal (bins round the ECO area, run E1) or gpl
-# (global placement of the new cells alone), see flow/eco_patch.tcl
-set eco_placer       gpl
-
-# Margin (um) round the ECO area that fences the new cells under gpl, and
-# gpl's target density. The patch's 98,538 um2 of cells need more room
-# than the 0.1 mm2 area: at the placement stage's density of 0.45 a
+# Margin (um) round the ECO area that fences the new cells in their global
+# placement (flow/eco_patch.tcl), and its target density. The patch's
+# 98,538 um2 of cells need more room than the 0.1 mm2 area: at the placement stage's density of 0.45 a
 # 100 um margin did not converge (GPL-0305). Without a fence, global
 # placement left the ECO area empty and put the cells among the peak
 # search's, and the patch read -4.008 ns on the global routes after its
 # first repair; with a 250 um margin at 0.55 it put 1,050 cells in the
-# area and read -1.939 ns (trials on run T42's database).
+# area and read -1.939 ns (runs E3 and E4 on run T42's database, runs/r12_eco_closure.rst).
 set eco_fence_margin 250.0
 set eco_density      0.55

@@ -20,3 +20,7 @@ set sizing_buffer_max      20
 
 # Worst paths searched for such gates
 set sizing_paths           100
+
+# Drivers within the closure margin of their slew limit sized up (the
+# ECO's sizing stage sets it)
+set sizing_slew_upsize     0

@@ -106,6 +106,22 @@ foreach pin $antenna_pins {
 }
 record $sizing_stage antenna_buffers [llength $antenna_pins]
 
+# Drive sizes of each cell family, and whether a master is its largest
+set drive_sizes {}
+foreach cell [get_lib_cells */sg13g2_*] {
+    set name [get_name $cell]
+    if {[regexp {^(.*)_(\d+)$} $name -> base size]} {
+        dict lappend drive_sizes $base $size
+    }
+}
+proc largest_size {master} {
+    global drive_sizes
+    if {![regexp {^(.*)_(\d+)$} $master -> base size]} {
+        return 1
+    }
+    return [expr {$size >= [tcl::mathfunc::max {*}[dict get $drive_sizes $base]]}]
+}
+
 # ===========================================================================
 # Capacitance after closure's reroute
 # ===========================================================================
@@ -166,6 +182,77 @@ foreach inst [[block] getInsts] {
 record $sizing_stage capacitance_upsized $upsized
 
 # ===========================================================================
+# Slew after the ECO's reroute
+# ===========================================================================
+
+# The ECO's routing takes the Metal2 wires of frozen nets off the new
+# cells' pins and routes those nets again, which can lengthen them: in run
+# E4 a frozen net of the butterfly reached 2.596 ns of slew at the slow
+# corner against its pins' limit of 2.507 ns. With sizing_slew_upsize set,
+# the driver of every pin within the closure margin of its slew limit on
+# the extraction goes to the next drive size of its family, or, at its
+# largest size (the driver of that net was an sg13g2_xor2_1), gets a
+# buffer below. The pads face
+# the board, and sign-off holds their pins to their delay tables instead.
+# The frozen chip's sizing stage leaves this off, so that it repeats
+# run T42.
+set slew_pins {}
+if {$sizing_slew_upsize} {
+    set driver_pins {}
+    sta::redirect_string_begin
+    report_check_types -max_slew -scenes slow -max_count 1000 -digits 3 -no_line_splits
+    set text [sta::redirect_string_end]
+    set parsed 0
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)} $line -> pin_name limit slew slack]} {
+            continue
+        }
+        incr parsed
+        if {$slack > $limit * $closure_slew_margin / 100.0 || [string match u_pad_* $pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1} {
+            fail "max_slew report: no pin $pin_name"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+            dict set driver_pins [get_full_name $cell] [get_full_name $driver]
+        }
+    }
+    if {$parsed == 0} {
+        fail "max_slew report: no line parsed"
+    }
+    set slew_upsized 0
+    dict for {name master} $drivers {
+        set bigger ""
+        if {$master ni $sram_masters && [regexp {^(.*)_(\d+)$} $master -> base size]
+            && [dict exists $drive_sizes $base]} {
+            foreach other [lsort -integer -unique [dict get $drive_sizes $base]] {
+                set candidate ${base}_$other
+                set barred 0
+                foreach pattern $closure_dont_use {
+                    set barred [expr {$barred || [string match $pattern $candidate]}]
+                }
+                if {$other > $size && !$barred} {
+                    set bigger $candidate
+                    break
+                }
+            }
+        }
+        if {$bigger eq ""} {
+            lappend slew_pins [dict get $driver_pins $name]
+            continue
+        }
+        replace_cell [get_cells $name] $bigger
+        incr slew_upsized
+    }
+    record $sizing_stage slew_upsized $slew_upsized
+}
+
+# ===========================================================================
 # Sizing and hold repair
 # ===========================================================================
 
@@ -198,20 +285,6 @@ record $sizing_stage resized_cells $resized
 # buffer. On run T36's closure database sizing alone stopped at -0.118 ns,
 # with a sg13g2_xor2_1 and a sg13g2_nand4_1 driving 49 and 39 fF of wire
 # for 1.59 ns on the worst path.
-set drive_sizes {}
-foreach cell [get_lib_cells */sg13g2_*] {
-    set name [get_name $cell]
-    if {[regexp {^(.*)_(\d+)$} $name -> base size]} {
-        dict lappend drive_sizes $base $size
-    }
-}
-proc largest_size {master} {
-    global drive_sizes
-    if {![regexp {^(.*)_(\d+)$} $master -> base size]} {
-        return 1
-    }
-    return [expr {$size >= [tcl::mathfunc::max {*}[dict get $drive_sizes $base]]}]
-}
 
 set weak_pins {}
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count $sizing_paths -endpoint_path_count 1 \
@@ -247,14 +320,17 @@ proc spef_names {text} {
     return $names
 }
 
-set buffered {}
-if {[llength $weak_pins] > 0} {
-    set before [report_figure {report_worst_slack -max -digits 3} {worst slack max}]
-    set handle [open $sizing_spef]
-    set spef [read $handle]
-    close $handle
+# A buffer beside the driver of each pin, which takes over the driver's
+# net and its wire. The net's section of the SPEF text in the variable
+# named by spef_var gets the buffer's output as its driver, so that the
+# view fits every net but the short new ones between gate and buffer.
+# Returns the buffers' names.
+proc buffer_drivers {pin_names spef_var name} {
+    global sizing_spef sizing_buffer
+    upvar $spef_var spef
     set spef_index [spef_names $spef]
-    foreach pin_name $weak_pins {
+    set buffers {}
+    foreach pin_name $pin_names {
         set pin [get_pins $pin_name]
         set cell [get_cells -of_objects $pin]
         set net_name [get_full_name [get_nets -of_objects $pin]]
@@ -266,9 +342,9 @@ if {[llength $weak_pins] > 0} {
         set net_index [dict get $spef_index [string map {\\ ""} $net_name]]
         lassign [inst_center [sta::sta_to_db_inst $cell]] x y
         set buffer [insert_buffer -buffer_cell $sizing_buffer -net [get_nets $net_name] -location [list $x $y] \
-                        -buffer_name weak_driver_buffer]
+                        -buffer_name $name]
         set buffer_name [get_full_name $buffer]
-        lappend buffered $buffer_name
+        lappend buffers $buffer_name
 
         # The net's section: its driver pin becomes the buffer's output
         set header "\n*D_NET *$net_index "
@@ -283,16 +359,54 @@ if {[llength $weak_pins] > 0} {
             "\\1$sizing_buffer" section
         set spef [string replace $spef $start $end $section]
     }
-    set handle [open $build_dir/${sizing_stage}_view.spef w]
-    puts -nonewline $handle $spef
+    return $buffers
+}
+
+# The view's SPEF text, which the buffers below change
+set view_spef $build_dir/${sizing_stage}_view.spef
+set handle [open $sizing_spef]
+set spef [read $handle]
+close $handle
+proc write_view {text} {
+    global view_spef
+    set handle [open $view_spef w]
+    puts -nonewline $handle $text
     close $handle
-    read_corner_spef $build_dir/${sizing_stage}_view.spef
+    read_corner_spef $view_spef
+}
+
+# Drivers at their largest size over the slew margin, from the slew
+# section above, each get a buffer that stays
+set slew_buffers {}
+if {[llength $slew_pins] > 0} {
+    set slew_buffers [buffer_drivers $slew_pins spef slew_driver_buffer]
+    write_view $spef
+}
+record $sizing_stage slew_driver_buffers [llength $slew_buffers]
+
+set weak_left {}
+foreach pin_name $weak_pins {
+    if {$pin_name ni $slew_pins} {
+        lappend weak_left $pin_name
+    }
+}
+set weak_pins $weak_left
+set buffered {}
+if {[llength $weak_pins] > 0} {
+    set before [report_figure {report_worst_slack -max -digits 3} {worst slack max}]
+    set kept $spef
+    set buffered [buffer_drivers $weak_pins spef weak_driver_buffer]
+    write_view $spef
     size_up
     set after [report_figure {report_worst_slack -max -digits 3} {worst slack max}]
     puts "sizing: [llength $buffered] buffers behind weak drivers, worst slack $before -> $after ns"
     if {$after <= $before} {
         remove_buffers [get_cells $buffered]
-        read_corner_spef $sizing_spef
+        if {[llength $slew_buffers] > 0} {
+            write_view $kept
+        } else {
+            read_corner_spef $sizing_spef
+        }
         set buffered {}
     }
 }

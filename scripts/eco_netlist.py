@@ -7,8 +7,6 @@
 #                [--keep INSTANCE...]
 
 import argparse
-import hashlib
-import random
 import re
 import sys
 from collections import defaultdict
@@ -265,86 +263,6 @@ def compute(netlist, table):
 
 
 # ===========================================================================
-# Random simulation
-# ===========================================================================
-
-# Every net gets a word of WIDTH random bits, from the same values at the
-# registers, ports, macros and pads of both netlists. Equal words mark
-# candidates for equal logic. A word that is almost all 0 or all 1 (an
-# equality test, say) says little, so such nets are matched by structure
-# only.
-WIDTH = 4096
-MASK = (1 << WIDTH) - 1
-RARE = WIDTH // 50
-
-
-def source_word(key):
-    digest = hashlib.sha256(repr(key).encode()).digest()
-    return random.Random(digest).getrandbits(WIDTH)
-
-
-def python_function(text):
-    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
-    return compile(text, text, "eval")
-
-
-def simulate(netlist, functions):
-    compiled = {}
-    words = {}
-    entered = set()
-
-    def leaf(net):
-        source = netlist.driver.get(net)
-        if source is None:
-            return 0
-        instance, pin = source
-        if instance == "port":
-            return source_word(("port", pin))
-        master = netlist.masters[instance]
-        if master in TIE:
-            return MASK if TIE[master] else 0
-        if netlist.is_register(instance):
-            return source_word(("register", netlist.rename.get(instance, instance), pin))
-        return None
-
-    for start in list(netlist.driver) + list(netlist.loads):
-        stack = [start]
-        while stack:
-            net = stack[-1]
-            if net in words:
-                stack.pop()
-                continue
-            word = leaf(net)
-            if word is not None:
-                words[stack.pop()] = word
-                continue
-            instance, pin = netlist.driver[net]
-            master = netlist.masters[instance]
-            inputs = {name: value for name, value in netlist.pins[instance].items()
-                      if (instance, name) in netlist.loads.get(value, [])}
-            waiting = [value for value in inputs.values() if value not in words]
-            if waiting:
-                if net in entered:
-                    raise SystemExit(f"eco_netlist: combinational loop through {net}")
-                entered.add(net)
-                stack.extend(waiting)
-                continue
-            key = (master, pin)
-            if key not in compiled:
-                text = functions.get(master, {}).get(pin)
-                if text is None:
-                    raise SystemExit(f"eco_netlist: no function for {master}/{pin}")
-                compiled[key] = python_function(text)
-            values = {name: words[value] for name, value in inputs.items()}
-            words[stack.pop()] = eval(compiled[key], {}, values) & MASK
-    return words
-
-
-def informative(word):
-    return RARE < bin(word).count("1") < WIDTH - RARE
-
-
-# ===========================================================================
 # Patch
 # ===========================================================================
 
@@ -357,20 +275,20 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    directions, functions = read_liberty(arguments.liberty)
+    directions, _ = read_liberty(arguments.liberty)
     frozen = Netlist(arguments.frozen, directions)
     new = Netlist(arguments.new, directions)
     signatures = Signatures()
     frozen_signature = compute(frozen, signatures)
     new_signature = compute(new, signatures)
-    frozen_word = simulate(frozen, functions)
-    new_word = simulate(new, functions)
 
+    # Nets are matched by structure only. Matching by random simulation as
+    # well reused frozen nets that differ from the new ones only where two
+    # 32-bit powers are equal, which random words never reach: in run E4
+    # the peak search's ranks then broke the tie rule of equal powers
+    # (sign-off's equivalence check: 198 registers' next states differ).
     def equal(frozen_net, new_net):
-        if frozen_signature.get(frozen_net) == new_signature[new_net]:
-            return True
-        word = new_word[new_net]
-        return word == frozen_word.get(frozen_net) and informative(word)
+        return frozen_signature.get(frozen_net) == new_signature[new_net]
 
     # Synthesis keeps one of two equal registers under either name, so a
     # register found in one netlist only is matched to one of the other
@@ -395,22 +313,20 @@ def main():
             new.rename[name] = twin
     if new.rename:
         new_signature = compute(new, signatures)
-        new_word = simulate(new, functions)
 
-    # Frozen nets by signature and by word, a net driven by logic ahead of
-    # its buffered copies
+    # Frozen nets by signature, a net driven by logic ahead of its buffered
+    # copies
     by_signature = {}
-    by_word = {}
     for net in frozen_signature:
         source = frozen.driver.get(net)
         buffered = bool(source and source[0] != "port" and BUFFER.match(frozen.masters[source[0]]))
-        for table, key in ((by_signature, frozen_signature[net]), (by_word, frozen_word.get(net))):
-            if key not in table or (not buffered and table[key][1]):
-                table[key] = (net, buffered)
+        key = frozen_signature[net]
+        if key not in by_signature or (not buffered and by_signature[key][1]):
+            by_signature[key] = (net, buffered)
 
     lines = []
     created = {}
-    counter = {"cell": 0, "reused": 0}
+    counter = {"cell": 0}
     used_names = set(frozen.driver) | set(frozen.loads)
 
     def new_net_name(preferred):
@@ -424,12 +340,8 @@ def main():
 
     def resolve(net):
         signature = new_signature[net]
-        word = new_word[net]
         if signature in by_signature:
             return by_signature[signature][0]
-        if informative(word) and word in by_word:
-            counter["reused"] += 1
-            return by_word[word][0]
         if signature in created:
             return created[signature]
         instance, pin = new.driver[net]
@@ -511,7 +423,7 @@ def main():
         handle.write("\n".join(lines) + "\n")
     print(f"ECO registers added {len(added)}, removed {len(removed)}, matched under another name {len(renamed)}, "
           f"inputs changed {len(changed)}, "
-          f"logic cells added {counter['cell']}, nets matched by simulation {counter['reused']}")
+          f"logic cells added {counter['cell']}")
     for name in removed:
         print(f"ECO removed register {name}")
     for name in changed:
