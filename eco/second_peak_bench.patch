@@ -1,5 +1,5 @@
 diff --git a/tb/antthrush_tb.sv b/tb/antthrush_tb.sv
-index 31471f8..a2f2e66 100644
+index 31471f8..114750f 100644
 --- a/tb/antthrush_tb.sv
 +++ b/tb/antthrush_tb.sv
 @@ -31,6 +31,8 @@ module antthrush_tb;
@@ -221,7 +221,7 @@ index 31471f8..a2f2e66 100644
              expect_register(JOB + 7'd15, 32'h3C00_0000 + 32'(15 * 32'h0001_0203) + 32'd3, 32'hFFFF_FFFF,
                              "back-to-back read of JOB[15]");
          end
-@@ -1412,6 +1511,376 @@ module antthrush_tb;
+@@ -1412,6 +1511,382 @@ module antthrush_tb;
          expect_fe_en(1'b0, "fe_en after rst_n");
      endtask
  
@@ -509,12 +509,18 @@ index 31471f8..a2f2e66 100644
 +    endtask
 +
 +    task automatic run_second_peak();
++        logic [31:0] value;
++
 +        first_access_after_chip_reset();
 +        load_twiddles();
 +        front.load({CASES, "eco_directed_stream.hex"}, CAPTURE_SAMPLES);
 +        aligned_capture();
 +        select_list(DIRECTED_LIST);
 +        run_selected_list("directed list");
++
++        // the cycles of the list's last cell, the ECO's goal
++        read(CELL_CYCLES, value);
++        $display("FIGURE second_cell_cycles %0d", value);
 +    endtask
 +
 +    // ========================================================================
@@ -598,7 +604,7 @@ index 31471f8..a2f2e66 100644
      // ========================================================================
      // Run selection
      // ========================================================================
-@@ -1428,11 +1897,12 @@ module antthrush_tb;
+@@ -1428,11 +1903,12 @@ module antthrush_tb;
              test_name = "none";
          end
  
@@ -614,7 +620,7 @@ index 31471f8..a2f2e66 100644
          stream_samples   = scenario[0];
          window           = scenario[1];
          rows_per_offset  = scenario[2];
-@@ -1447,6 +1917,8 @@ module antthrush_tb;
+@@ -1447,6 +1923,8 @@ module antthrush_tb;
              "workload":     watchdog_ns = 24.0e6;
              "jobs":         watchdog_ns = 3.0e6;
              "reset_sample": watchdog_ns = 5.0e6;
@@ -623,7 +629,7 @@ index 31471f8..a2f2e66 100644
              default:        watchdog_ns = 2.0e6;
          endcase
          fork
-@@ -1466,6 +1938,8 @@ module antthrush_tb;
+@@ -1466,6 +1944,8 @@ module antthrush_tb;
              "reset_spi":    run_reset_spi();
              "reset_chip":   run_reset_chip();
              "spi_timing":   run_spi_timing();

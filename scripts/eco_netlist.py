@@ -7,6 +7,8 @@
 #                [--keep INSTANCE...]
 
 import argparse
+import hashlib
+import random
 import re
 import sys
 from collections import defaultdict
@@ -263,6 +265,196 @@ def compute(netlist, table):
 
 
 # ===========================================================================
+# Random simulation
+# ===========================================================================
+
+# Every net gets a word of WIDTH random bits, from the same values at the
+# registers, ports, macros and pads of both netlists. Equal words mark
+# candidates for equal logic. A word that is almost all 0 or all 1 (an
+# equality test, say) says little, so such nets are matched by structure
+# only.
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+RARE = WIDTH // 50
+
+
+def source_word(key):
+    digest = hashlib.sha256(repr(key).encode()).digest()
+    return random.Random(digest).getrandbits(WIDTH)
+
+
+def python_function(text):
+    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    return compile(text, text, "eval")
+
+
+def simulate(netlist, functions):
+    compiled = {}
+    words = {}
+    entered = set()
+
+    def leaf(net):
+        source = netlist.driver.get(net)
+        if source is None:
+            return 0
+        instance, pin = source
+        if instance == "port":
+            return source_word(("port", pin))
+        master = netlist.masters[instance]
+        if master in TIE:
+            return MASK if TIE[master] else 0
+        if netlist.is_register(instance):
+            return source_word(("register", netlist.rename.get(instance, instance), pin))
+        return None
+
+    for start in list(netlist.driver) + list(netlist.loads):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in words:
+                stack.pop()
+                continue
+            word = leaf(net)
+            if word is not None:
+                words[stack.pop()] = word
+                continue
+            instance, pin = netlist.driver[net]
+            master = netlist.masters[instance]
+            inputs = {name: value for name, value in netlist.pins[instance].items()
+                      if (instance, name) in netlist.loads.get(value, [])}
+            waiting = [value for value in inputs.values() if value not in words]
+            if waiting:
+                if net in entered:
+                    raise SystemExit(f"eco_netlist: combinational loop through {net}")
+                entered.add(net)
+                stack.extend(waiting)
+                continue
+            key = (master, pin)
+            if key not in compiled:
+                text = functions.get(master, {}).get(pin)
+                if text is None:
+                    raise SystemExit(f"eco_netlist: no function for {master}/{pin}")
+                compiled[key] = python_function(text)
+            values = {name: words[value] for name, value in inputs.items()}
+            words[stack.pop()] = eval(compiled[key], {}, values) & MASK
+    return words
+
+
+def informative(word):
+    return RARE < bin(word).count("1") < WIDTH - RARE
+
+
+# ===========================================================================
+# Proof of equal words
+# ===========================================================================
+
+# Equal random words only mark candidates. A comparator that differs from
+# a frozen one only where two 32-bit powers are equal gives the same random
+# words as the frozen net, and run E4's patch reused such nets: sign-off's
+# equivalence check found 198 registers of the peak search's ranks
+# different. A candidate is therefore taken only when both cones depend
+# on at most PROOF_LEAVES registers, ports and constants together, and
+# agree on every assignment of them. Matching by structure alone gave a
+# patch of 28,428 cells.
+PROOF_LEAVES = 16
+
+
+def leaf_key(netlist, net):
+    source = netlist.driver.get(net)
+    if source is None:
+        return ("const", 0)
+    instance, pin = source
+    if instance == "port":
+        return ("port", pin)
+    master = netlist.masters[instance]
+    if master in TIE:
+        return ("const", TIE[master])
+    if netlist.is_register(instance):
+        return ("register", netlist.rename.get(instance, instance), pin)
+    return None
+
+
+def cone_leaves(netlist, net, limit):
+    """Leaves of a net's cone, or None if there are more than limit."""
+    leaves = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        key = leaf_key(netlist, current)
+        if key is not None:
+            if key[0] != "const":
+                leaves.add(key)
+                if len(leaves) > limit:
+                    return None
+            continue
+        instance, _ = netlist.driver[current]
+        for pin, value in netlist.pins[instance].items():
+            if (instance, pin) in netlist.loads.get(value, []):
+                stack.append(value)
+    return leaves
+
+
+def truth_words(count):
+    """The words of count variables over all 2**count assignments."""
+    size = 1 << count
+    words = []
+    for index in range(count):
+        period = 1 << index
+        word = ((1 << period) - 1) << period
+        length = 2 * period
+        while length < size:
+            word |= word << length
+            length *= 2
+        words.append(word & ((1 << size) - 1))
+    return words
+
+
+def cone_value(netlist, net, values, mask, functions, compiled):
+    cache = {}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in cache:
+            stack.pop()
+            continue
+        key = leaf_key(netlist, current)
+        if key is not None:
+            cache[stack.pop()] = mask if key == ("const", 1) else values.get(key, 0)
+            continue
+        instance, pin = netlist.driver[current]
+        inputs = {name: value for name, value in netlist.pins[instance].items()
+                  if (instance, name) in netlist.loads.get(value, [])}
+        waiting = [value for value in inputs.values() if value not in cache]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        master = netlist.masters[instance]
+        if (master, pin) not in compiled:
+            text = functions.get(master, {}).get(pin)
+            if text is None:
+                raise SystemExit(f"eco_netlist: no function for {master}/{pin}")
+            compiled[(master, pin)] = python_function(text)
+        cache[stack.pop()] = eval(compiled[(master, pin)], {}, {name: cache[value] for name, value in inputs.items()}) & mask
+    return cache[net]
+
+
+def proven_equal(frozen, frozen_net, new, new_net, functions, compiled):
+    first = cone_leaves(frozen, frozen_net, PROOF_LEAVES)
+    second = cone_leaves(new, new_net, PROOF_LEAVES) if first is not None else None
+    if second is None or len(first | second) > PROOF_LEAVES:
+        return False
+    keys = sorted(first | second)
+    mask = (1 << (1 << len(keys))) - 1
+    values = dict(zip(keys, truth_words(len(keys))))
+    return (cone_value(frozen, frozen_net, values, mask, functions, compiled)
+            == cone_value(new, new_net, values, mask, functions, compiled))
+
+
+# ===========================================================================
 # Patch
 # ===========================================================================
 
@@ -275,20 +467,24 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    directions, _ = read_liberty(arguments.liberty)
+    directions, functions = read_liberty(arguments.liberty)
     frozen = Netlist(arguments.frozen, directions)
     new = Netlist(arguments.new, directions)
     signatures = Signatures()
     frozen_signature = compute(frozen, signatures)
     new_signature = compute(new, signatures)
+    frozen_word = simulate(frozen, functions)
+    new_word = simulate(new, functions)
 
-    # Nets are matched by structure only. Matching by random simulation as
-    # well reused frozen nets that differ from the new ones only where two
-    # 32-bit powers are equal, which random words never reach: in run E4
-    # the peak search's ranks then broke the tie rule of equal powers
-    # (sign-off's equivalence check: 198 registers' next states differ).
+    compiled = {}
+    counter = {"cell": 0, "reused": 0, "refused": 0}
+
     def equal(frozen_net, new_net):
-        return frozen_signature.get(frozen_net) == new_signature[new_net]
+        if frozen_signature.get(frozen_net) == new_signature[new_net]:
+            return True
+        word = new_word[new_net]
+        return (word == frozen_word.get(frozen_net) and informative(word)
+                and proven_equal(frozen, frozen_net, new, new_net, functions, compiled))
 
     # Synthesis keeps one of two equal registers under either name, so a
     # register found in one netlist only is matched to one of the other
@@ -313,20 +509,21 @@ def main():
             new.rename[name] = twin
     if new.rename:
         new_signature = compute(new, signatures)
+        new_word = simulate(new, functions)
 
-    # Frozen nets by signature, a net driven by logic ahead of its buffered
-    # copies
+    # Frozen nets by signature and by word, a net driven by logic ahead of
+    # its buffered copies
     by_signature = {}
+    by_word = {}
     for net in frozen_signature:
         source = frozen.driver.get(net)
         buffered = bool(source and source[0] != "port" and BUFFER.match(frozen.masters[source[0]]))
-        key = frozen_signature[net]
-        if key not in by_signature or (not buffered and by_signature[key][1]):
-            by_signature[key] = (net, buffered)
+        for table, key in ((by_signature, frozen_signature[net]), (by_word, frozen_word.get(net))):
+            if key not in table or (not buffered and table[key][1]):
+                table[key] = (net, buffered)
 
     lines = []
     created = {}
-    counter = {"cell": 0}
     used_names = set(frozen.driver) | set(frozen.loads)
 
     def new_net_name(preferred):
@@ -340,8 +537,14 @@ def main():
 
     def resolve(net):
         signature = new_signature[net]
+        word = new_word[net]
         if signature in by_signature:
             return by_signature[signature][0]
+        if informative(word) and word in by_word:
+            if proven_equal(frozen, by_word[word][0], new, net, functions, compiled):
+                counter["reused"] += 1
+                return by_word[word][0]
+            counter["refused"] += 1
         if signature in created:
             return created[signature]
         instance, pin = new.driver[net]
@@ -423,7 +626,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
     print(f"ECO registers added {len(added)}, removed {len(removed)}, matched under another name {len(renamed)}, "
           f"inputs changed {len(changed)}, "
-          f"logic cells added {counter['cell']}")
+          f"logic cells added {counter['cell']}, nets matched by simulation {counter['reused']} "
+          f"(refused unproven {counter['refused']})")
     for name in removed:
         print(f"ECO removed register {name}")
     for name in changed:
