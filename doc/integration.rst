@@ -74,9 +74,9 @@ raises ``fe_lock`` when its samples are valid.
 All input budgets count from the clock edge at the pin; outputs drive a
 10 pF board load.
 
-=============== ================ ===================================================================
-Pin             Reference        Budget
-=============== ================ ===================================================================
+================ ================ ===================================================================
+Pin              Reference        Budget
+================ ================ ===================================================================
 ``fe_data[7:0]`` ``fe_clk`` rise  may change from 2 ns to 27 ns after the rising edge (61.095 ns
                                   period); sampled on the next rising edge
 ``fe_lock``      asynchronous     synchronized to ``core_clk``; a low level shorter than two
@@ -93,7 +93,7 @@ Pin             Reference        Budget
                                   periods
 ``fe_en``        asynchronous     follows ``CTRL.FE_EN`` within two ``core_clk`` periods
 ``rst_n``        asynchronous     released as in section 3
-=============== ================ ===================================================================
+================ ================ ===================================================================
 
 The SPI budgets are those of ``interface.rst`` section 3.1. ``spi_miso``
 leaves the chip through a 3.3 V pad driver whose delay into 10 pF is part
@@ -152,9 +152,12 @@ of writing these items are open:
   signal pads' bond pads on TopMetal2 as wires above Metal5. This is a
   tool row in ``signoff/pending`` for both revisions. ``make check-route``
   stands in and shows that no routed signal wire leaves Metal1 to Metal5.
-- Revision 2 is signed off on a copy of revision 1's database from run
-  T42 (run E4). No full ``make signoff`` from an empty build folder has
-  yet built both revisions in one run.
+- Revision 2 is not signed off. Its last database (run E4) met timing,
+  but sign-off's equivalence check found a fault in its netlist patch,
+  which the gate-level bench confirms: the second peak broke the rule
+  for equal powers. A board designer should not rely on the second-peak
+  registers until the README states SIGNOFF PASS, or SIGNOFF OPEN with
+  only tool rows, for revision 2.
 - The input and output budgets of section 4 are the sign-off
   constraints' own. The pads' delays into the board load are read from
   the kit's pad library at its three corners. No board-level

@@ -45,10 +45,10 @@ T22 no kept placement buffers      place   -8.512    -685.7    -0.273     --    
 T23 improve_placement              grt     -2.690    -6.797    +0.088     failed    42,361     --    739,573       e9464b3 [8]_
 T24 density 0.45, padding          final   -2.017    -23.67    +0.023     0         42,361     3     739,573       2096564 [6]_
 T25 SPI fall branch at the root    final   -0.976    -6.916    +0.031     0         42,361     --    739,573       see [9]_
-T26 corner RC, SPI clock cells    grt     -2.040    -21.41    -0.481     0         42,361     --    739,573       see [10]_
+T26 corner RC, SPI clock cells     grt     -2.040    -21.41    -0.481     0         42,361     --    739,573       see [10]_
 T27 SPI port regs, tap branch      final   -1.162    -13.37    +0.038     0         42,361     --    739,573       a85a330 [10]_
 T28 skew first, 2nd repair_design  final   -1.011    -3.492    -0.028     0         42,361     --    739,573       see [10]_
-T29 chain buffers, cap upsizing   signoff -1.223    -4.250    +0.033     0         42,361     0     739,573       23ca9cb [11]_
+T29 chain buffers, cap upsizing    signoff -1.223    -4.250    +0.033     0         42,361     0     739,573       23ca9cb [11]_
 T30 skew cap, path sizing          final   -1.202    -4.049    +0.027     0         42,361     --    739,573       see [10]_
 T31 sample regs, no buf_1          signoff -0.917    -2.349    +0.012     0         42,361     0     739,573       4a150c5 [12]_
 T32 path sizing to 1.5 ns slack    signoff -0.627    -1.671    +0.032     0         42,361     0     739,573       d1afdd0 [12]_
@@ -63,6 +63,11 @@ T40 buffers over cap limit sized   final   +0.244    0.000     +0.051     0     
 T41 buffers within cap margin      signoff +0.245    0.000     +0.051     0         42,361     0     739,573       088fd42 [17]_
 T42 release run from empty         signoff +0.245    0.000     +0.051     0         42,361     0     739,573       088fd42 [18]_
 E1  ECO routed on T39              final   -10.359   -2,479    -0.670     0         46,329     0     802,276       5f516aa [16]_
+E2  ECO on T42, sizing stage       sizing  -1.470    -54.850   -0.046     0         46,329     --    802,276       6538892 [19]_
+E3  ECO global placement, no fence patch   -4.008    --        -1.507     0         46,329     --    802,276       6538892 [20]_
+E4  fence, taps, second repair     signoff +0.326    0.000     +0.044     0         46,329     0     802,276       a888402 [21]_
+E5  E4 with slew repair            final   +0.324    0.000     +0.046     0         46,329     --    802,276       5560400 [22]_
+E6  index-correlated patch words   patch   --        --        --         --        46,329     --    802,276       5560400 [23]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -131,6 +136,24 @@ E1  ECO routed on T39              final   -10.359   -2,479    -0.670     0     
    (runs/t42_signoff.txt): SIGNOFF OPEN, 27 checks passed, only the
    routing item top_layer open on its tool row; every project check
    passed. Closure repeated T39's figures; runs/signoff.csv holds T42's.
+.. [19] ECO stages on a copy of T42's final database with E1's patch
+   and placement, then the new ECO sizing stage (runs/r12_eco_closure.rst).
+   The figures are the sizing stage's own view on the extraction of the
+   routed ECO; its reroute was stopped with 4,304 violations left.
+.. [20] Patch stage only, stopped after the global route of its first
+   repair; the figures are on global-route parasitics.
+.. [21] ECO stages on a copy of T42's final database, then signoff on
+   signoff/antthrush_eco.toml (runs/e4_signoff.txt): SIGNOFF FAIL with 23
+   checks passed. Timing, DRC, LVS, IR drop and the frozen check passed.
+   equiv, rtl and gatesim failed on a fault of the netlist patch, and
+   electrical failed on one frozen net's slew. The goal figure was
+   missing, and there is no record row yet. Cells and area are the
+   patched netlist's synthesis.
+.. [22] E4's sizing and final stages again on E4's routed database,
+   with the slew repair; the flow's own timing on its extraction. Not
+   signed off, since E4's patch is wrong.
+.. [23] Working tree between 5560400 and 1c5421b. The patch stage alone,
+   then signoff --only equiv on its database: 460 registers differ.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.
@@ -148,3 +171,4 @@ The records below give the cause and the fix of each decision.
 - `r09_corner_parasitics.rst`: corner parasitics in the flow, SPI clocking, useful skew and closure repairs, and the full sign-off run T29 (T26 to T29).
 - `r10_sizing_stage.rst`: sizing on the closure database's own extraction, and the release runs (T33 to T42).
 - `r11_eco_first_route.rst`: the second-peak ECO routed on T39's database (E1).
+- `r12_eco_closure.rst`: placement, clock taps, repair on global routes and the ECO sizing stage; sign-off of the ECO and the fault in its netlist patch (E2 to E6).

@@ -8,7 +8,7 @@ time-domain lanes, each testing one ionospheric delay hypothesis. A host
 MCU drives it over an SPI target. The core runs at 85 MHz with 11 kit
 SRAMs inside a 56-pad ring.
 
-![Routed chip (run T42)](runs/routed_small.png)
+![Routed chip, revision 1 (run T42)](runs/routed_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, registers, SPI
 frame, jobs), `plan.rst` (units, memories, clocking, floorplan, power,
@@ -24,16 +24,48 @@ SRAMs give a core of 3,386.88 um square (11.471 mm2), a spine channel of
 (16.914 mm2), derived in `doc/plan.rst` section 8.1. After freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
-The last full sign-off run is T42 (`make signoff THREADS=8 SIGNOFF_J=8`
-at commit 088fd42 from an empty build folder): SIGNOFF OPEN with 27
-checks passed. Setup is met at +0.245 ns and hold at +0.051 ns, and the
-one open item is the `routing` item `top_layer`, a `tool:` row in
-`signoff/pending` for which `make check-route` (item layers) stands in.
-The project's own checks (`check-route`, `clock-report`, `four-state`,
-`scan-shift`, `current-density`) all pass. `runs/t42_signoff.txt` holds
-the summary and the worst setup and hold paths, and `runs/signoff.csv`
-its figures. Runs are listed in `runs/index.rst`, and
-`runs/r10_sizing_stage.rst` gives the causes and fixes of this pass.
+The design has two databases. Revision 1 is the frozen chip. Revision 2
+is the same routed chip with the second-peak search added by an
+engineering change (ECO, `doc/interface.rst` section 6).
+
+**Revision 1 (frozen).** The last full sign-off run is T42
+(`make signoff THREADS=8 SIGNOFF_J=8` at commit 088fd42, from an empty
+build folder). It ended SIGNOFF OPEN with 27 checks passed:
+
+- Setup is met at +0.245 ns and hold at +0.051 ns.
+- The one open item is the `routing` item `top_layer`. It is a `tool:`
+  row in `signoff/pending`, and `make check-route` (item layers) stands
+  in for it.
+- The project's own checks (`check-route`, `clock-report`, `four-state`,
+  `scan-shift`, `current-density`) all pass.
+
+`runs/t42_signoff.txt` holds the summary and the worst setup and hold
+paths, and `runs/signoff.csv` holds its figures. `doc/timing_frozen.rst`
+is the timing summary at every corner, generated from T42's sign-off
+output. The hand-off views (`make handoff`) and `doc/pinout.rst` were
+built from T42's database, and the pinout came out unchanged.
+
+**Revision 2 (ECO) is not signed off.** Run E4 took the ECO stages on a
+copy of T42's database, at commit a888402 (`runs/r12_eco_closure.rst`).
+
+- Timing closed: setup +0.326 ns and hold +0.044 ns at sign-off.
+- 34 frozen cells moved, well under the 1,761 allowed.
+- These passed: DRC, LVS, IR drop, the frozen-floorplan check and the
+  project's four ECO checks.
+- Sign-off then found a fault in the netlist patch (`runs/e4_signoff.txt`).
+  198 registers of the peak search differ from the patched synthesis,
+  and the gate-level bench fails its equal-power test.
+- The cause: `scripts/eco_netlist.py` reused frozen nets whose random
+  simulation words matched. Some of those nets differ only where two
+  powers are equal.
+
+The committed script now takes such a match only if exhaustive
+simulation over at most 16 inputs proves it. The patch is then correct,
+but it grows to 19,230 cells, too many for the ECO fence. No ECO
+database of this script has been built or signed off. Release 1.0 is
+therefore not yet named.
+
+Runs are listed in `runs/index.rst`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -57,25 +89,38 @@ its figures. Runs are listed in `runs/index.rst`, and
 | DRC | clean | met, every Metal2 to Metal4 window at 25% or more | T42, 088fd42 | met |
 | Power | estimate | 113.4 mW on the load-phase workload (an estimate) | T42, 088fd42 | recorded |
 
+The table is revision 1's. Revision 2 has no signed-off database yet, so
+its targets are not listed. Run E4's figures are in
+`runs/r12_eco_closure.rst`, and they stand on a patch now known to be
+wrong.
+
 ## What is open
 
 - The `routing` item `top_layer` counts the signal pads' TopMetal2 bond
   pads as wires: a `tool:` row, with `make check-route` (item layers)
-  standing in; it fails the same way with signoff 1.6d.
+  standing in. Tried again with signoff 1.6d on T42's database and on
+  E4's ECO database: it fails the same way on both. The row in
+  `signoff/pending` now covers both configurations.
 - The cell count: tie cells for each tied SRAM pin, the tree's dummy
   loads and buffer chains listed by `make cell-audit` are still in.
-- Second-peak ECO: specification (`doc/interface.rst` section 6), model,
-  RTL and bench patches are in `eco/` and pass the bench. The ECO stages
-  (`flow/eco_*.tcl`) reach a routed ECO database on T39's frozen
-  database with 0 router markers and 0 antenna nets (run E1,
-  `runs/r11_eco_first_route.rst`), but its timing misses by far (setup
-  -10.359 ns, hold -0.670 ns after extraction): routed detours in the
-  ECO area and the skew of the ECO's clock trees. No ECO database has
-  been signed off, and `make signoff` builds the frozen chip only.
-- Hand-off: `make handoff` builds the views of a routed database and
-  `make pinout` writes `doc/pinout.rst`; the views were built on T24's
-  database only. `make pinout` on T39's database left `doc/pinout.rst`
-  unchanged.
+- Second-peak ECO:
+  - The specification (`doc/interface.rst` section 6), the model, and
+    the RTL and bench patches in `eco/` are in. The bench passes,
+    including the goal figure `second_cell_cycles`: 239,659 against
+    242,000.
+  - The ECO stages (`flow/eco_patch.tcl`, `eco_route.tcl`,
+    `eco_sizing.tcl`, `eco_final.tcl`) close timing on T42's database
+    (run E4), but with a wrong patch (see above).
+  - Open next: a SAT proof of the wide cones that exhaustive simulation
+    can't cover, which should bring the patch back near E4's 3,485
+    cells. Then the whole ECO again, its sign-off, and
+    `runs/signoff.csv` rows for it.
+  - `make signoff` now builds and signs off the ECO database after the
+    frozen one and prints both verdicts. No run of it from an empty
+    folder has yet been made with the ECO.
+- Hand-off: the views of T42's database were built by `make handoff`.
+  The ECO's views were built only from E4's database, which is wrong.
+  No ECO timing summary is committed for the same reason.
 
 ## Tools
 
@@ -100,6 +145,10 @@ it. `make help` lists the single steps.
 project's own checks of the
 routed chip (`check-route`, `clock-report`, `four-state`, `scan-shift`),
 then `signoff` in full with `--record` (about an hour at `-j 8`) and the
-power-grid current density check on its IR-drop solution. Run T42 took
+power-grid current density check on its IR-drop solution. It then builds
+the ECO database from the frozen one (`make eco`), runs the same checks
+on it (`eco-check-route`, `eco-clock-report`, `eco-four-state`,
+`eco-scan-shift`), `signoff` on `signoff/antthrush_eco.toml` and
+`eco-current-density`. It ends with the verdicts of both databases. Run T42 took
 2 hours at `THREADS=8 SIGNOFF_J=8`, 40 minutes of it in `signoff`. It runs
 outside CI. `make cell-audit` counts the cells by class and stage and by unit.
