@@ -275,11 +275,27 @@ cell-audit: $(B)/final.odb
 	    --report $(AUDIT)/final.unused.txt
 
 # The whole chip from the checkout to GDS, sign-off and the project's own
-# checks. Every step runs even when an earlier one fails, and the verdict
-# of each is printed at the end.
+# checks, then the ECO database on it. Once the frozen chip is streamed,
+# its checks and sign-off run beside the ECO's build, which reads only
+# the frozen final database; the ECO's sign-off follows both, so that
+# the two --record runs never write runs/signoff.csv together. Every
+# step runs even when an earlier one fails, and the verdict of each is
+# printed at the end.
+.PHONY: signoff signoff-frozen signoff-eco
 signoff:
 	@$(MAKE) --no-print-directory gds
-	@status=0; summary="\nfrozen database:"; \
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory signoff-frozen > $(SIGNOFF_OUT)/frozen.log 2>&1 & frozen=$$!; \
+	if $(MAKE) --no-print-directory eco; then eco=PASS; else eco=FAIL; fi; \
+	wait $$frozen; status=$$?; \
+	cat $(SIGNOFF_OUT)/frozen.log; \
+	if [ $$eco = PASS ]; then $(MAKE) --no-print-directory signoff-eco || status=1; \
+	else echo -e "ECO database:\n  eco build FAIL" > $(SIGNOFF_OUT)/eco.summary; status=1; fi; \
+	echo "Summary:"; cat $(SIGNOFF_OUT)/frozen.summary $(SIGNOFF_OUT)/eco.summary; \
+	exit $$status
+
+signoff-frozen:
+	@status=0; summary="frozen database:"; \
 	for check in check-route clock-report four-state scan-shift; do \
 	    if $(MAKE) --no-print-directory $$check; then summary="$$summary\n  $$check PASS"; \
 	    else summary="$$summary\n  $$check FAIL"; status=1; fi; \
@@ -289,30 +305,34 @@ signoff:
 	else summary="$$summary\n  signoff FAIL"; status=1; fi; \
 	if $(MAKE) --no-print-directory current-density; then summary="$$summary\n  current-density PASS"; \
 	else summary="$$summary\n  current-density FAIL"; status=1; fi; \
-	summary="$$summary\nECO database:"; \
-	if $(MAKE) --no-print-directory eco; then summary="$$summary\n  eco build PASS"; \
-	    for check in eco-check-route eco-clock-report eco-four-state eco-scan-shift; do \
-	        if $(MAKE) --no-print-directory $$check; then summary="$$summary\n  $$check PASS"; \
-	        else summary="$$summary\n  $$check FAIL"; status=1; fi; \
-	    done; \
-	    if $(SIGNOFF_ECO) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/antthrush_eco; then \
-	        summary="$$summary\n  signoff SIGNOFF $$($(VERDICT) $(SIGNOFF_OUT)/antthrush_eco/report.json)"; \
-	    else summary="$$summary\n  signoff FAIL"; status=1; fi; \
-	    if $(MAKE) --no-print-directory eco-current-density; then summary="$$summary\n  eco-current-density PASS"; \
-	    else summary="$$summary\n  eco-current-density FAIL"; status=1; fi; \
-	else summary="$$summary\n  eco build FAIL"; status=1; fi; \
-	echo -e "Summary:$$summary"; \
+	echo -e "$$summary" > $(SIGNOFF_OUT)/frozen.summary; \
+	exit $$status
+
+signoff-eco:
+	@status=0; summary="ECO database:\n  eco build PASS"; \
+	for check in eco-check-route eco-clock-report eco-four-state eco-scan-shift; do \
+	    if $(MAKE) --no-print-directory $$check; then summary="$$summary\n  $$check PASS"; \
+	    else summary="$$summary\n  $$check FAIL"; status=1; fi; \
+	done; \
+	if $(SIGNOFF_ECO) -j $(SIGNOFF_ECO_J) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/antthrush_eco; then \
+	    summary="$$summary\n  signoff SIGNOFF $$($(VERDICT) $(SIGNOFF_OUT)/antthrush_eco/report.json)"; \
+	else summary="$$summary\n  signoff FAIL"; status=1; fi; \
+	if $(MAKE) --no-print-directory eco-current-density; then summary="$$summary\n  eco-current-density PASS"; \
+	else summary="$$summary\n  eco-current-density FAIL"; status=1; fi; \
+	echo -e "$$summary" > $(SIGNOFF_OUT)/eco.summary; \
 	exit $$status
 
 # ===========================================================================
 # Reference model, bench vectors and sign-off of the function
 # ===========================================================================
 
-.PHONY: model cases check-cases bench mutants early ci ci-function ci-layout
+.PHONY: model cases check-cases check-eco-proof bench mutants early ci ci-function ci-layout
 
 SIGNOFF     := signoff run signoff/antthrush.toml -D flow=$(B)
 SIGNOFF_OUT ?= $(ROOT)/build/signoff
 SIGNOFF_J   ?= 4
+# The ECO's sign-off runs alone, the frozen one beside the ECO's build
+SIGNOFF_ECO_J ?= $(SIGNOFF_J)
 # The full run writes its figures to runs/signoff.csv, which later runs
 # are held to
 SIGNOFF_RECORD ?= --record
@@ -355,7 +375,31 @@ check-timing-summary:
 	    || { echo "CHECK FAIL timing_summary.py stopped for another reason:"; cat $(SIGNOFF_OUT)/timing_summary_bad.log; exit 1; }
 	@echo "CHECK PASS timing_summary.py stops on a cut report"
 
-ci-function: model check-cases check-timing-summary bench mutants
+# The ECO netlist patch's proof on a bad input: a comparator that differs
+# from the frozen one only at equal operands, on 32 register bits, has the
+# frozen net's random words; it must get new logic, while an adder's carry
+# built another way must be proven by the SAT sweep and keep its frozen net
+PROOF_CASE := $(ROOT)/tests/cases/eco_proof
+PROOF_OUT  := $(SIGNOFF_OUT)/eco_proof
+check-eco-proof:
+	@mkdir -p $(PROOF_OUT)
+	@for side in frozen new; do \
+	    SOURCE=$(PROOF_CASE)/$$side.sv LIBERTY=$(firstword $(SLOW_LIBS)) OUT=$(PROOF_OUT)/$$side.v TMPDIR=/tmp \
+	        yosys -q -l $(PROOF_OUT)/synth.$$side.log -c $(PROOF_CASE)/synth.tcl > /dev/null \
+	        || { echo "CHECK FAIL eco proof case: synthesis of $$side failed"; exit 1; }; \
+	done
+	@python3 scripts/eco_netlist.py --frozen $(PROOF_OUT)/frozen.v --new $(PROOF_OUT)/new.v \
+	    --liberty $(firstword $(SLOW_LIBS)) --out $(PROOF_OUT)/patch.txt > $(PROOF_OUT)/patch.log 2>&1 \
+	    || { echo "CHECK FAIL eco_netlist.py stopped:"; cat $(PROOF_OUT)/patch.log; exit 1; }
+	@grep -q "^ECO changed input greater" $(PROOF_OUT)/patch.log \
+	    || { echo "CHECK FAIL eco_netlist.py reused a comparator that differs at equal operands"; exit 1; }
+	@! grep -q "^ECO changed input carry" $(PROOF_OUT)/patch.log \
+	    || { echo "CHECK FAIL eco_netlist.py did not prove the equal carry"; exit 1; }
+	@grep -Eq "[1-9][0-9]* of [0-9]+ wider ones by SAT sweeping" $(PROOF_OUT)/patch.log \
+	    || { echo "CHECK FAIL eco_netlist.py proved nothing by SAT sweeping"; exit 1; }
+	@echo "CHECK PASS eco_netlist.py refuses the unequal comparator and proves the equal carry"
+
+ci-function: model check-cases check-timing-summary check-eco-proof bench mutants
 
 ci-layout: place check-place early
 

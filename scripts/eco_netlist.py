@@ -8,8 +8,10 @@
 
 import argparse
 import hashlib
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -359,10 +361,23 @@ def informative(word):
 PROOF_LEAVES = 16
 
 
+def resolved(netlist, net):
+    """The net an assignment names, followed to its end."""
+    seen = set()
+    while net not in netlist.driver and net in netlist.aliases and net not in seen:
+        seen.add(net)
+        net = netlist.aliases[net]
+    return net
+
+
 def leaf_key(netlist, net):
+    net = resolved(netlist, net)
     source = netlist.driver.get(net)
     if source is None:
-        return ("const", 0)
+        if re.fullmatch(r"1'b[01]", net):
+            return ("const", int(net[-1]))
+        # An undriven net is a free variable of its own netlist
+        return ("undriven", id(netlist), net)
     instance, pin = source
     if instance == "port":
         return ("port", pin)
@@ -391,7 +406,7 @@ def cone_leaves(netlist, net, limit):
                 if len(leaves) > limit:
                     return None
             continue
-        instance, _ = netlist.driver[current]
+        instance, _ = netlist.driver[resolved(netlist, current)]
         for pin, value in netlist.pins[instance].items():
             if (instance, pin) in netlist.loads.get(value, []):
                 stack.append(value)
@@ -425,7 +440,7 @@ def cone_value(netlist, net, values, mask, functions, compiled):
         if key is not None:
             cache[stack.pop()] = mask if key == ("const", 1) else values.get(key, 0)
             continue
-        instance, pin = netlist.driver[current]
+        instance, pin = netlist.driver[resolved(netlist, current)]
         inputs = {name: value for name, value in netlist.pins[instance].items()
                   if (instance, name) in netlist.loads.get(value, [])}
         waiting = [value for value in inputs.values() if value not in cache]
@@ -454,6 +469,134 @@ def proven_equal(frozen, frozen_net, new, new_net, functions, compiled):
             == cone_value(new, new_net, values, mask, functions, compiled))
 
 
+# Wider cones are proven by SAT sweeping: both netlists' cones of every
+# candidate pair, on shared registers, ports and macros, go into one miter
+# with an output for each pair, the exclusive OR of its two nets. Yosys
+# turns the miter into an and-inverter graph, and ABC's fraig merges the
+# nodes that SAT proves equal within its conflict limit. A pair whose
+# output has become constant 0 is proven equal; a pair that SAT found
+# different, or did not decide, is refused.
+SWEEP_CONFLICTS = 20000
+IDENTIFIER = re.compile(r"[A-Za-z_]\w*|\b[01]\b")
+
+
+def verilog_function(text, names):
+    """A Liberty function as a Verilog expression on the named nets."""
+    def replace(match):
+        token = match.group(0)
+        return "1'b" + token if token in ("0", "1") else names[token]
+    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    return IDENTIFIER.sub(replace, text)
+
+
+def write_miter(path, sides, pairs, functions):
+    """sides: the two netlists; pairs: (net of the first, net of the second)."""
+    leaves = {}
+    wires = [{}, {}]
+    assigns = []
+
+    def identifier(side, start):
+        netlist = sides[side]
+        table = wires[side]
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in table:
+                stack.pop()
+                continue
+            key = leaf_key(netlist, net)
+            if key is not None:
+                if key[0] == "const":
+                    table[stack.pop()] = f"1'b{key[1]}"
+                else:
+                    if key not in leaves:
+                        leaves[key] = f"l{len(leaves)}"
+                    table[stack.pop()] = leaves[key]
+                continue
+            instance, pin = netlist.driver[resolved(netlist, net)]
+            inputs = {name: value for name, value in netlist.pins[instance].items()
+                      if (instance, name) in netlist.loads.get(value, [])}
+            waiting = [value for value in inputs.values() if value not in table]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            master = netlist.masters[instance]
+            text = functions.get(master, {}).get(pin)
+            if text is None:
+                raise SystemExit(f"eco_netlist: no function for {master}/{pin}")
+            name = f"s{side}_{len(table)}"
+            assigns.append(f"  assign {name} = "
+                           f"{verilog_function(text, {pin: table[value] for pin, value in inputs.items()})};")
+            table[stack.pop()] = name
+        return table[start]
+
+    outputs = []
+    for first, second in pairs:
+        outputs.append(f"  assign d[{len(outputs)}] = {identifier(0, first)} ^ {identifier(1, second)};")
+    declared = [name for table in wires for name in table.values() if name.startswith("s")]
+    with open(path, "w") as handle:
+        handle.write("module miter(")
+        handle.write(", ".join(list(leaves.values()) + ["d"]) + ");\n")
+        for name in leaves.values():
+            handle.write(f"  input {name};\n")
+        handle.write(f"  output [{len(pairs) - 1}:0] d;\n")
+        for name in declared:
+            handle.write(f"  wire {name};\n")
+        handle.write("\n".join(assigns + outputs) + "\nendmodule\n")
+    return len(leaves), len(assigns)
+
+
+def aiger_outputs(path):
+    """Output literals of an AIGER file (ASCII or binary)."""
+    with open(path, "rb") as handle:
+        header = handle.readline().split()
+        if len(header) < 6 or header[0] not in (b"aig", b"aag"):
+            raise SystemExit(f"eco_netlist: {path} is not AIGER")
+        inputs, latches, outputs = int(header[2]), int(header[3]), int(header[4])
+        if header[0] == b"aag":
+            for _ in range(inputs):
+                handle.readline()
+        for _ in range(latches):
+            handle.readline()
+        literals = [int(handle.readline().split()[0]) for _ in range(outputs)]
+    return literals
+
+
+def sweep_proven(frozen, new, pairs, functions, workdir):
+    """The pairs that SAT sweeping proves equal."""
+    pairs = sorted(set(pairs))
+    if not pairs:
+        return set()
+    os.makedirs(workdir, exist_ok=True)
+    miter = os.path.join(workdir, "miter.v")
+    graph = os.path.join(workdir, "miter.aig")
+    swept = os.path.join(workdir, "swept.aig")
+    leaves, gates = write_miter(miter, (frozen, new), pairs, functions)
+    environment = dict(os.environ, TMPDIR=os.environ.get("TMPDIR", "/tmp"))
+    for command in (["yosys", "-q", "-p", f"read_verilog {miter}; hierarchy -top miter; proc; flatten; "
+                     f"techmap; aigmap; opt_clean; write_aiger -map {graph}.map {graph}"],
+                    ["yosys-abc", "-c", f"read_aiger {graph}; strash; dc2; fraig -C {SWEEP_CONFLICTS}; "
+                     f"write_aiger {swept}"]):
+        result = subprocess.run(command, capture_output=True, text=True, env=environment)
+        if result.returncode != 0 or "rror" in result.stdout:
+            raise SystemExit(f"eco_netlist: {command[0]} failed on the miter:\n{result.stdout[-2000:]}"
+                             f"{result.stderr[-2000:]}")
+    literals = aiger_outputs(swept)
+    order = {}
+    with open(f"{graph}.map") as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "output":
+                order[int(fields[1])] = int(fields[2])
+    if len(literals) != len(pairs) or sorted(order) != list(range(len(pairs))) \
+            or sorted(order.values()) != list(range(len(pairs))):
+        raise SystemExit(f"eco_netlist: swept miter has {len(literals)} outputs for {len(pairs)} pairs")
+    proven = {pairs[order[index]] for index, literal in enumerate(literals) if literal == 0}
+    print(f"ECO sweep: {len(pairs)} candidate pairs on {leaves} leaves and {gates} gates, "
+          f"{len(proven)} proven equal")
+    return proven
+
+
 # ===========================================================================
 # Patch
 # ===========================================================================
@@ -478,13 +621,32 @@ def main():
 
     compiled = {}
     counter = {"cell": 0, "reused": 0, "refused": 0}
+    proven = set()
+
+    # Pairs of nets with equal random words and different structure, proven
+    # exhaustively on narrow cones and by SAT sweeping on the rest
+    def candidate(frozen_net, new_net):
+        word = new_word[new_net]
+        return (frozen_signature.get(frozen_net) != new_signature[new_net]
+                and word == frozen_word.get(frozen_net) and informative(word))
+
+    def prove(pairs, label):
+        proven.clear()
+        wide = []
+        for pair in sorted(set(pairs)):
+            if proven_equal(frozen, pair[0], new, pair[1], functions, compiled):
+                proven.add(pair)
+            else:
+                wide.append(pair)
+        narrow = len(proven)
+        proven.update(sweep_proven(frozen, new, wide, functions, f"{arguments.out}.{label}"))
+        print(f"ECO proof ({label}): {narrow} pairs proven on at most {PROOF_LEAVES} leaves, "
+              f"{len(proven) - narrow} of {len(wide)} wider ones by SAT sweeping")
 
     def equal(frozen_net, new_net):
         if frozen_signature.get(frozen_net) == new_signature[new_net]:
             return True
-        word = new_word[new_net]
-        return (word == frozen_word.get(frozen_net) and informative(word)
-                and proven_equal(frozen, frozen_net, new, new_net, functions, compiled))
+        return (frozen_net, new_net) in proven
 
     # Synthesis keeps one of two equal registers under either name, so a
     # register found in one netlist only is matched to one of the other
@@ -502,6 +664,9 @@ def main():
         return all(pin in frozen.pins[old] and equal(frozen.pins[old][pin], net) for pin, net in pins.items())
 
     frozen_only = only_in(frozen, new)
+    prove([(frozen.pins[old][pin], net) for name in only_in(new, frozen) for old in frozen_only
+           for pin, net in new.endpoints(name).items()
+           if pin in frozen.pins[old] and candidate(frozen.pins[old][pin], net)], "renamed")
     for name in only_in(new, frozen):
         twin = next((old for old in frozen_only if old not in new.rename.values()
                      and same_inputs(old, name)), None)
@@ -522,6 +687,17 @@ def main():
             if key not in table or (not buffered and table[key][1]):
                 table[key] = (net, buffered)
 
+    keep = set(arguments.keep)
+    pairs = [(by_word[word][0], net) for net, word in new_word.items()
+             if informative(word) and word in by_word and new_signature.get(net) not in by_signature
+             and net in new_signature]
+    for name in sorted(new.masters):
+        if new.is_register(name) and name not in keep and new.rename.get(name, name) in frozen.masters:
+            target = new.rename.get(name, name)
+            pairs += [(frozen.pins[target][pin], net) for pin, net in new.endpoints(name).items()
+                      if pin in frozen.pins[target] and candidate(frozen.pins[target][pin], net)]
+    prove(pairs, "patch")
+
     lines = []
     created = {}
     used_names = set(frozen.driver) | set(frozen.loads)
@@ -541,7 +717,7 @@ def main():
         if signature in by_signature:
             return by_signature[signature][0]
         if informative(word) and word in by_word:
-            if proven_equal(frozen, by_word[word][0], new, net, functions, compiled):
+            if (by_word[word][0], net) in proven:
                 counter["reused"] += 1
                 return by_word[word][0]
             counter["refused"] += 1
@@ -588,7 +764,6 @@ def main():
 
     # Inputs of kept and new registers whose logic differs
     changed = []
-    keep = set(arguments.keep)
     for name in sorted(new.masters):
         if not new.is_register(name) or name in keep:
             continue
