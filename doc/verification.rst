@@ -255,11 +255,20 @@ Mutant                         Draw    Reason no run catches it
 The sign-off run of run T29 drew the same first three and, in place of
 the last, ``antthrush_spi.sv:145`` (``write_edge`` stuck at 1 as the
 condition that loads the request registers, in the logic of
-``request_address``), which also survived; why no run catches it has not
-been analysed yet.
+``request_address``), which also survived. By reading the RTL, not by a
+run: the request address then takes the command address on every falling
+edge. In a read frame that is the value the command edge loads into both.
+In a write frame the register already holds the last request's address,
+which is still the command address at the command edge, and takes the new
+address from falling edge 8 on, while the request toggle changes only at
+edge 39. The core takes the address a few core cycles after a toggle
+change, and edge 8 of a frame comes at least nine SPI periods after the
+last change, so no input that the interface specification allows shows
+the mutant.
 
-The first two and the last change no output for any input that the
-interface specification allows. The third would take a crafted capture and
+The first two and the last of the table, and the mutant of line 145 by
+the reasoning above, change no output for any input that the interface
+specification allows. The third would take a crafted capture and
 another ``CELL`` entry, about 4.8 ms of simulated time or 8 s of run time,
 which the runs cannot spend together. Of the survivors of the last run
 before four lanes, the power sum of the peak search and the C/A G2
