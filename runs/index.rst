@@ -68,6 +68,8 @@ E3  ECO global placement, no fence patch   -4.008    --        -1.507     0     
 E4  fence, taps, second repair     signoff +0.326    0.000     +0.044     0         46,329     0     802,276       a888402 [21]_
 E5  E4 with slew repair            final   +0.324    0.000     +0.046     0         46,329     --    802,276       5560400 [22]_
 E6  index-correlated patch words   patch   --        --        --         --        46,329     --    802,276       5560400 [23]_
+E7  patch proven by SAT sweeping   final   +0.215    0.000     +0.050     0         46,329     --    802,276       c838e47 [24]_
+T43 release run from empty         signoff +0.245    0.000     +0.051     0         42,361     0     739,573       c838e47 [25]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -154,6 +156,14 @@ E6  index-correlated patch words   patch   --        --        --         --    
    signed off, since E4's patch is wrong.
 .. [23] Working tree between 5560400 and 1c5421b. The patch stage alone,
    then signoff --only equiv on its database: 460 registers differ.
+.. [24] ECO stages at c838e47 on a copy of the final database of a frozen
+   build of b01b07b, byte for byte T43's (runs/r13_sat_patch.rst). The
+   patch stage's database passed signoff --only equiv, rtl and gatesim.
+   The figures are the flow's own on its final extraction; 1,369 frozen
+   cells moved. Cells and area are the patched netlist's synthesis.
+.. [25] make signoff from an empty build folder (runs/t43_signoff.txt).
+   The frozen half ended SIGNOFF OPEN with only the tool row open; its
+   database is T42's. The ECO half was stopped in its sizing stage.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.
@@ -172,3 +182,4 @@ The records below give the cause and the fix of each decision.
 - `r10_sizing_stage.rst`: sizing on the closure database's own extraction, and the release runs (T33 to T42).
 - `r11_eco_first_route.rst`: the second-peak ECO routed on T39's database (E1).
 - `r12_eco_closure.rst`: placement, clock taps, repair on global routes and the ECO sizing stage; sign-off of the ECO and the fault in its netlist patch (E2 to E6).
+- `r13_sat_patch.rst`: the ECO netlist patch proven by SAT sweeping, the ECO on it and the release run T43 (E7, T43).

@@ -9,6 +9,7 @@ MCU drives it over an SPI target. The core runs at 85 MHz with 11 kit
 SRAMs inside a 56-pad ring.
 
 ![Routed chip, revision 1 (run T42)](runs/routed_small.png)
+![Routed chip, revision 2 (run E7)](runs/eco_routed_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, registers, SPI
 frame, jobs), `plan.rst` (units, memories, clocking, floorplan, power,
@@ -28,9 +29,11 @@ The design has two databases. Revision 1 is the frozen chip. Revision 2
 is the same routed chip with the second-peak search added by an
 engineering change (ECO, `doc/interface.rst` section 6).
 
-**Revision 1 (frozen).** The last full sign-off run is T42
-(`make signoff THREADS=8 SIGNOFF_J=8` at commit 088fd42, from an empty
-build folder). It ended SIGNOFF OPEN with 27 checks passed:
+**Revision 1 (frozen).** The last full sign-off run is T43
+(`make signoff THREADS=8 ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8` at
+commit c838e47, from an empty build folder). Its frozen database is the
+same as T42's (commit 088fd42), with the same figures. It ended SIGNOFF
+OPEN with 27 checks passed:
 
 - Setup is met at +0.245 ns and hold at +0.051 ns.
 - The one open item is the `routing` item `top_layer`. It is a `tool:`
@@ -39,60 +42,55 @@ build folder). It ended SIGNOFF OPEN with 27 checks passed:
 - The project's own checks (`check-route`, `clock-report`, `four-state`,
   `scan-shift`, `current-density`) all pass.
 
-`runs/t42_signoff.txt` holds the summary and the worst setup and hold
-paths, and `runs/signoff.csv` holds its figures. `doc/timing_frozen.rst`
-is the timing summary at every corner, generated from T42's sign-off
-output. The hand-off views (`make handoff`) and `doc/pinout.rst` were
-built from T42's database, and the pinout came out unchanged.
+`runs/t43_signoff.txt` holds the summary, `runs/t42_signoff.txt` the
+worst setup and hold paths of the same database, and `runs/signoff.csv`
+its figures. `doc/timing_frozen.rst` is the timing summary at every
+corner, generated from T43's sign-off output. The hand-off views
+(`make handoff`) and `doc/pinout.rst` were built from T42's database.
 
-**Revision 2 (ECO) is not signed off.** Run E4 took the ECO stages on a
-copy of T42's database, at commit a888402 (`runs/r12_eco_closure.rst`).
+**Revision 2 (ECO) is not signed off.** The netlist patch is now proven
+equal to the patched synthesis (`runs/r13_sat_patch.rst`):
+`scripts/eco_netlist.py` proves wide cones by SAT sweeping in ABC, and
+the patch is 4,098 cells. On the patch stage's database, sign-off's
+`equiv`, `rtl` and `gatesim` pass (`--only` runs). Run E7 took the ECO
+stages on a frozen database identical to T43's. The flow's own
+extraction of its final database reads setup +0.215 ns and hold
++0.050 ns, with 0 router markers and 1,369 frozen cells moved (2.48%,
+under the goal of 3%). E7's sign-off is not recorded here.
 
-- Timing closed: setup +0.326 ns and hold +0.044 ns at sign-off.
-- 34 frozen cells moved, well under the 1,761 allowed.
-- These passed: DRC, LVS, IR drop, the frozen-floorplan check and the
-  project's four ECO checks.
-- Sign-off then found a fault in the netlist patch (`runs/e4_signoff.txt`).
-  198 registers of the peak search differ from the patched synthesis,
-  and the gate-level bench fails its equal-power test.
-- The cause: `scripts/eco_netlist.py` reused frozen nets whose random
-  simulation words matched. Some of those nets differ only where two
-  powers are equal.
-
-The committed script now takes such a match only if exhaustive
-simulation over at most 16 inputs proves it. The patch is then correct,
-but it grows to 19,230 cells, too many for the ECO fence. No ECO
-database of this script has been built or signed off. Release 1.0 is
-therefore not yet named.
+T43's ECO half was stopped in its sizing stage, since its sign-off would
+have ended after the session's time. No `make signoff` from an empty
+folder has yet signed off both databases, so release 1.0 is not yet
+named.
 
 Runs are listed in `runs/index.rst`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.35 ns uncertainty | 85 MHz (11.764 ns) | setup +0.245 ns (func, slow) | T42, 088fd42 | met |
-| Hold, every corner | 0 ns | +0.051 ns worst (shift, fast), +0.058 ns in func | T42, 088fd42 | met |
-| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | met in both modes at every corner | T42, 088fd42 | met |
-| Clock pin slew at typical | 150 ps | met | T42, 088fd42 | met |
-| SRAM read path, clock lead | registered at the pins, lead 0.3 to 0.8 ns | met at every corner (`make clock-report`) | T42, 088fd42 | met |
-| Scan shift at 25 MHz | 40% port budgets, 4 chains within 1% | `make scan-shift` passes, chains 1,797 to 1,798 | T42, 088fd42 | met |
-| Cell count | 33,000 estimated; 42,361 at synthesis of the frozen RTL (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,716 in the routed database (1,077,373 um2) with scan, tree, repair, hold and tie cells | T42, 088fd42 | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
-| Utilization | 52% at the start | 51.6% at synthesis, 54.6% placed (`make check-route`) | T42, 088fd42 | met |
-| Cycles of one satellite-Doppler cell | at most 242,000 | 239,659 | T42, 088fd42 | met |
-| Cycles of one lane hypothesis | at most 8,200 | 8,197 | T42, 088fd42 | met |
-| Die | square, seal ring, QFN-56; at most 16,913,808 um2 | 4,112.64 um square (16,913,808 um2), 56 pads, seal ring and fill in the GDS | T42, 088fd42 | met |
-| Routing | no overflow, clean | 0 overflow, 0 router markers, 0 antenna nets | T42, 088fd42 | met |
-| Keep-out | a fifth of the core side, empty | 677.4 um square, empty (`make check-route`) | T42, 088fd42 | met |
-| Static IR drop | 3% per rail | 1.21% worst (`ir` passes) | T42, 088fd42 | met |
-| Power-grid current density | LEF DC limits | worst 0.545 of the limit, VDD Metal1 | T42, 088fd42 | met |
-| Electrical | Liberty and SDC limits | met (19 of 19 items) | T42, 088fd42 | met |
-| LVS | clean | 25 of 25 items | T42, 088fd42 | met |
-| DRC | clean | met, every Metal2 to Metal4 window at 25% or more | T42, 088fd42 | met |
-| Power | estimate | 113.4 mW on the load-phase workload (an estimate) | T42, 088fd42 | recorded |
+| Core clock, slow corner, 5% OCV, 0.35 ns uncertainty | 85 MHz (11.764 ns) | setup +0.245 ns (func, slow) | T43, c838e47 | met |
+| Hold, every corner | 0 ns | +0.051 ns worst (shift, fast), +0.058 ns in func | T43, c838e47 | met |
+| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | met in both modes at every corner | T43, c838e47 | met |
+| Clock pin slew at typical | 150 ps | met | T43, c838e47 | met |
+| SRAM read path, clock lead | registered at the pins, lead 0.3 to 0.8 ns | met at every corner (`make clock-report`) | T43, c838e47 | met |
+| Scan shift at 25 MHz | 40% port budgets, 4 chains within 1% | `make scan-shift` passes, chains 1,797 to 1,798 | T43, c838e47 | met |
+| Cell count | 33,000 estimated; 42,361 at synthesis of the frozen RTL (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,716 in the routed database (1,077,373 um2) with scan, tree, repair, hold and tie cells | T43, c838e47 | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
+| Utilization | 52% at the start | 51.6% at synthesis, 54.6% placed (`make check-route`) | T43, c838e47 | met |
+| Cycles of one satellite-Doppler cell | at most 242,000 | 239,659 | T43, c838e47 | met |
+| Cycles of one lane hypothesis | at most 8,200 | 8,197 | T43, c838e47 | met |
+| Die | square, seal ring, QFN-56; at most 16,913,808 um2 | 4,112.64 um square (16,913,808 um2), 56 pads, seal ring and fill in the GDS | T43, c838e47 | met |
+| Routing | no overflow, clean | 0 overflow, 0 router markers, 0 antenna nets | T43, c838e47 | met |
+| Keep-out | a fifth of the core side, empty | 677.4 um square, empty (`make check-route`) | T43, c838e47 | met |
+| Static IR drop | 3% per rail | 1.21% worst (`ir` passes) | T43, c838e47 | met |
+| Power-grid current density | LEF DC limits | worst 0.545 of the limit, VDD Metal1 | T43, c838e47 | met |
+| Electrical | Liberty and SDC limits | met (19 of 19 items) | T43, c838e47 | met |
+| LVS | clean | 25 of 25 items | T43, c838e47 | met |
+| DRC | clean | met, every Metal2 to Metal4 window at 25% or more | T43, c838e47 | met |
+| Power | estimate | 113.4 mW on the load-phase workload (an estimate) | T43, c838e47 | recorded |
 
-The table is revision 1's. Revision 2 has no signed-off database yet, so
-its targets are not listed. Run E4's figures are in
-`runs/r12_eco_closure.rst`, and they stand on a patch now known to be
-wrong.
+The table is revision 1's, from run T43, whose database is T42's (commit
+088fd42) rebuilt. Revision 2 has no signed-off database from a release
+run yet, so its targets are not listed here; run E7's figures are in
+`runs/r13_sat_patch.rst`.
 
 ## What is open
 
@@ -108,27 +106,27 @@ wrong.
     the RTL and bench patches in `eco/` are in. The bench passes,
     including the goal figure `second_cell_cycles`: 239,659 against
     242,000.
-  - The ECO stages (`flow/eco_patch.tcl`, `eco_route.tcl`,
-    `eco_sizing.tcl`, `eco_final.tcl`) close timing on T42's database
-    (run E4), but with a wrong patch (see above).
-  - Open next: a SAT proof of the wide cones that exhaustive simulation
-    can't cover, which should bring the patch back near E4's 3,485
-    cells. Then the whole ECO again, its sign-off, and
-    `runs/signoff.csv` rows for it.
-  - `make signoff` now builds and signs off the ECO database after the
-    frozen one and prints both verdicts. No run of it from an empty
-    folder has yet been made with the ECO.
+  - The netlist patch is proven equal to the patched synthesis, by
+    exhaustive simulation on narrow cones and SAT sweeping on wide ones
+    (`runs/r13_sat_patch.rst`).
+  - Open: one `make signoff` from an empty folder that signs off the ECO
+    database, then release 1.0. Run T43 signed off the frozen half; its
+    ECO half was stopped for time.
+  - The ECO's routing is slow: each antenna round reruns the detailed
+    router over the whole design (80 minutes for E7's route stage).
 - Hand-off: the views of T42's database were built by `make handoff`.
   The ECO's views were built only from E4's database, which is wrong.
-  No ECO timing summary is committed for the same reason.
+  No ECO timing summary is committed, since no correct ECO database has
+  been signed off in a release run.
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (the project's
 sign-off: only its SIGNOFF PASS counts as signed off), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout with its
-Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the IHP SG13G2
-kit in `$PDK_ROOT` with the flow platform files in
+`read_slang` and its ABC (`yosys-abc`, for the ECO patch's proof),
+OpenROAD, Verilator, Icarus Verilog 13, KLayout with its Python module
+(`$PYTHON_EXE`), Python 3 with NumPy, and the IHP SG13G2 kit in
+`$PDK_ROOT` with the flow platform files in
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 ## Test command
@@ -149,6 +147,9 @@ power-grid current density check on its IR-drop solution. It then builds
 the ECO database from the frozen one (`make eco`), runs the same checks
 on it (`eco-check-route`, `eco-clock-report`, `eco-four-state`,
 `eco-scan-shift`), `signoff` on `signoff/antthrush_eco.toml` and
-`eco-current-density`. It ends with the verdicts of both databases. Run T42 took
-2 hours at `THREADS=8 SIGNOFF_J=8`, 40 minutes of it in `signoff`. It runs
+`eco-current-density`. Once the frozen chip is streamed, its checks and
+sign-off run beside the ECO's build. It ends with the verdicts of both
+databases. Run T42 took 2 hours at `THREADS=8 SIGNOFF_J=8` without the
+ECO, 40 minutes of it in `signoff`; in run T43 the frozen half took
+2 hours 35 minutes, with its sign-off beside the ECO's build. It runs
 outside CI. `make cell-audit` counts the cells by class and stage and by unit.
