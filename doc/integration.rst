@@ -104,8 +104,9 @@ next rising edge at 20 MHz.
 =======
 
 Four scan chains run on ``core_clk`` with ``scan_mode`` = 1: 1,797 to
-1,798 registers long in revision 1 (run T42) and 1,945 to 1,948 in
-revision 2 (run E4), whose new registers join the same four chains. The tester runs shift at 25 MHz (40 ns period), drives
+1,798 registers long in revision 1 (runs T42 and T43) and 1,945 to
+1,948 in revision 2 (runs E4 and E7), whose new registers join the same
+four chains. The tester runs shift at 25 MHz (40 ns period), drives
 ``scan_in[3:0]`` and ``scan_en`` 16 ns after the ``core_clk`` rising edge
 (40% of the period) and samples ``scan_out[3:0]`` 16 ns before the next
 rising edge. In scan mode the sample and SPI registers also run on
@@ -152,12 +153,14 @@ of writing these items are open:
   signal pads' bond pads on TopMetal2 as wires above Metal5. This is a
   tool row in ``signoff/pending`` for both revisions. ``make check-route``
   stands in and shows that no routed signal wire leaves Metal1 to Metal5.
-- Revision 2 is not signed off. Its last database (run E4) met timing,
-  but sign-off's equivalence check found a fault in its netlist patch,
-  which the gate-level bench confirms: the second peak broke the rule
-  for equal powers. A board designer should not rely on the second-peak
-  registers until the README states SIGNOFF PASS, or SIGNOFF OPEN with
-  only tool rows, for revision 2.
+- Revision 2 is not signed off in a release run. Run E4's database had
+  a fault in its netlist patch (the second peak broke the rule for equal
+  powers). The patch is now proven equal to the patched RTL's
+  synthesis, and sign-off's equivalence, RTL and gate-level checks pass
+  on it (run E7); the state of E7's full sign-off is in the README. A
+  board designer should not rely on the second-peak registers until the
+  README states SIGNOFF PASS, or SIGNOFF OPEN with only tool rows, for
+  revision 2 from a release run.
 - The input and output budgets of section 4 are the sign-off
   constraints' own. The pads' delays into the board load are read from
   the kit's pad library at its three corners. No board-level

@@ -457,11 +457,24 @@ proc sram_clock_leads {} {
 # nets left, the rounds taken and the router's markers for the stage.
 proc antenna_rounds {stage drc_report} {
     global antenna_rounds antenna_diode antenna_iterations antenna_margin filler_cells route_end_iteration
+    global antenna_lock_placed
     set violations [check_antennas]
     set round 0
     while {$violations > 0 && $round < $antenna_rounds} {
         remove_fillers
+        set locked {}
+        if {$antenna_lock_placed} {
+            foreach inst [[block] getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+        }
         repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
         filler_placement $filler_cells
         connect_supplies
         detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1

@@ -19,6 +19,7 @@ detailed_route -output_drc $build_dir/eco_route.drc.rpt -droute_end_iter $route_
 # Antenna rounds
 # ===========================================================================
 
+set antenna_lock_placed 1
 antenna_rounds eco_route $build_dir/eco_route.drc.rpt
 
 # ===========================================================================

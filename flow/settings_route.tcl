@@ -83,5 +83,11 @@ set antenna_margin         20
 # left 2 nets over the ratio after 2 rounds (sign-off: 202 and 234
 # against 200); a third round is set here and has not run yet.
 set antenna_rounds         3
+# With 1, every placed cell is locked while the antenna repair places its
+# diodes, so that they go into free sites only. The ECO stages set it: in
+# run E7 the diodes' legalization moved 1,449 frozen cells, by up to
+# 46 um, under their routed wires, and each round's detailed route then
+# began with thousands of violations.
+set antenna_lock_placed    0
 set route_end_iteration    64
 set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
