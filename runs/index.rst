@@ -69,6 +69,7 @@ E4  fence, taps, second repair     signoff +0.326    0.000     +0.044     0     
 E5  E4 with slew repair            final   +0.324    0.000     +0.046     0         46,329     --    802,276       5560400 [22]_
 E6  index-correlated patch words   patch   --        --        --         --        46,329     --    802,276       5560400 [23]_
 E7  patch proven by SAT sweeping   final   +0.215    0.000     +0.050     0         46,329     --    802,276       c838e47 [24]_
+E8  antenna rounds lock cells      final   +0.455    0.000     +0.051     0         46,329     --    802,276       53e167d [26]_
 T43 release run from empty         signoff +0.245    0.000     +0.051     0         42,361     0     739,573       c838e47 [25]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
@@ -160,10 +161,16 @@ T43 release run from empty         signoff +0.245    0.000     +0.051     0     
    build of b01b07b, byte for byte T43's (runs/r13_sat_patch.rst). The
    patch stage's database passed signoff --only equiv, rtl and gatesim.
    The figures are the flow's own on its final extraction; 1,369 frozen
-   cells moved. Cells and area are the patched netlist's synthesis.
+   cells moved. Its sign-off was stopped after 27 checks with electrical
+   failed (one frozen SRAM input's slew). Cells and area are the patched
+   netlist's synthesis.
 .. [25] make signoff from an empty build folder (runs/t43_signoff.txt).
    The frozen half ended SIGNOFF OPEN with only the tool row open; its
    database is T42's. The ECO half was stopped in its sizing stage.
+.. [26] E7's patch stage database, then the route, sizing and final
+   stages at 53e167d and 4 threads, with the antenna rounds locking the
+   placed cells; no frozen cell moved. The flow's own figures on its
+   final extraction.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.
@@ -182,4 +189,4 @@ The records below give the cause and the fix of each decision.
 - `r10_sizing_stage.rst`: sizing on the closure database's own extraction, and the release runs (T33 to T42).
 - `r11_eco_first_route.rst`: the second-peak ECO routed on T39's database (E1).
 - `r12_eco_closure.rst`: placement, clock taps, repair on global routes and the ECO sizing stage; sign-off of the ECO and the fault in its netlist patch (E2 to E6).
-- `r13_sat_patch.rst`: the ECO netlist patch proven by SAT sweeping, the ECO on it and the release run T43 (E7, T43).
+- `r13_sat_patch.rst`: the ECO netlist patch proven by SAT sweeping, the ECO on it and the release run T43 (E7, E8, T43).

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r13_sat_patch.rst : a proven ECO netlist patch, run E7 and the release run T43
+.. r13_sat_patch.rst : a proven ECO netlist patch, runs E7 and E8 and the release run T43
 .. ===========================================================================
 
 ==================================================================
-R13 A proven ECO netlist patch (E7) and the release run T43
+R13 A proven ECO netlist patch (E7, E8) and the release run T43
 ==================================================================
 
 Run E4's sign-off (``runs/r12_eco_closure.rst``) found the netlist patch
@@ -137,11 +137,65 @@ stage, all over the die, by 0.48 to 46 um: the antenna rounds'
 ``repair_antennas`` legalizes each new diode among unlocked frozen
 cells. Each round thereby moves frozen cells under routed wires, and the
 router must repair all of them. E7's 1,369 moved cells at the end are
-under the goal of 3% (1,761), but far above E4's 34. The next change is
-to lock the frozen cells around the antenna repair, as the patch and
-repair stages already do around their legalization.
+under the goal of 3% (1,761), but far above E4's 34. Run E8 locks the
+placed cells around the antenna repair, as the patch and repair stages
+already do around their legalization.
 
-SIGNOFF_SECTION
+Sign-off of E7
+--------------
+
+``signoff run signoff/antthrush_eco.toml`` ran on E7's database at
+``-j 10``, with the frozen build under it as the frozen database. It was
+stopped after 27 checks, before ``drc``, ``lvs``, ``goals`` and
+``record``, once run E8 (below) was on its way, since its verdict could
+no longer be a pass. Of the checks that ran, 25 passed, among them
+``equiv``, ``rtl``, ``gatesim`` (20 of 20), ``bench``, ``mutants``,
+``slack``, ``frozen``, ``antenna`` and ``ir``. ``routing`` was open on
+the tool row only. ``electrical`` failed on one pin:
+
+* ``A_DIN[9]`` of ``g_bank[2].u_code_bank``'s SRAM had 0.813 ns of slew at
+  the slow corner, against the constraints' 0.595 ns for the SRAM pins.
+  Its net is frozen, driven by an ``sg13g2_buf_2``, with a second load
+  340 um away. The sizing stage's reroute and antenna round rerouted it
+  and hung a second diode on it (``ANTENNA_562``), after the stage's own
+  slew repair had run. The net was moved into that reroute by the frozen
+  cells that the antenna rounds had moved.
+
+The project's checks of E7's database passed: ``eco-check-route`` (ECO
+area of 1,323 cells, chains of 1,945 to 1,948, frozen floorplan),
+``eco-clock-report``, ``eco-four-state`` and ``eco-scan-shift``.
+
+Run E8
+======
+
+E8 is E7's patch stage database taken through the route, sizing and
+final stages again at commit 53e167d, where the antenna rounds of the
+ECO stages lock every placed cell while the diodes are placed. It ran at
+4 threads (E7: 8), so it does not repeat at ``ECO_THREADS=8``.
+
+========================================= =====================
+Figure                                    E8
+========================================= =====================
+route stage: antenna rounds, nets left    1, 0
+route stage: first violations of the      646 (E7: 12,017)
+antenna round's route
+frozen cells moved by the route stage     0 (E7: 1,449)
+route stage time, 4 threads               28 minutes (E7: 81 at 8)
+setup on the routed extraction            -0.673 ns (TNS -17.9)
+sizing stage: resized, weak-driver        90, 18
+buffers
+sizing stage: slew sizes, slew buffers    3, 5
+sizing stage's own view                   +0.601 ns, hold +0.051
+sizing stage's reroute                    326 nets, 0 markers,
+                                          1 antenna round
+final extraction, setup (slow)            +0.455 ns
+final extraction, hold (fast)             +0.051 ns
+cells added, removed, resized             5,358, 153, 70
+frozen cells moved                        0 (0.12% moved or resized)
+placed cells (area)                       63,921 (1,164,611 um2)
+========================================= =====================
+
+The project's checks and sign-off of E8 were started after its final stage; their results are not recorded in this file.
 
 The release run T43
 ===================
@@ -168,6 +222,5 @@ What is open
 ============
 
 * One ``make signoff`` from an empty folder with the ECO signed off.
-* The router's time in the ECO stages: each antenna round reroutes the
-  whole design. Inserting the diodes before detailed routing, or
-  rerouting only the nets that the repair touched, should cut it.
+* A release run with the locked antenna rounds at ``ECO_THREADS=8``: E8
+  ran its last stages at 4 threads on E7's patch.

@@ -9,7 +9,7 @@ MCU drives it over an SPI target. The core runs at 85 MHz with 11 kit
 SRAMs inside a 56-pad ring.
 
 ![Routed chip, revision 1 (run T42)](runs/routed_small.png)
-![Routed chip, revision 2 (run E7)](runs/eco_routed_small.png)
+![Routed chip, revision 2 (run E8)](runs/eco_routed_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, registers, SPI
 frame, jobs), `plan.rst` (units, memories, clocking, floorplan, power,
@@ -53,10 +53,13 @@ equal to the patched synthesis (`runs/r13_sat_patch.rst`):
 `scripts/eco_netlist.py` proves wide cones by SAT sweeping in ABC, and
 the patch is 4,098 cells. On the patch stage's database, sign-off's
 `equiv`, `rtl` and `gatesim` pass (`--only` runs). Run E7 took the ECO
-stages on a frozen database identical to T43's. The flow's own
-extraction of its final database reads setup +0.215 ns and hold
-+0.050 ns, with 0 router markers and 1,369 frozen cells moved (2.48%,
-under the goal of 3%). E7's sign-off is not recorded here.
+stages on a frozen database identical to T43's: setup +0.215 ns and hold
++0.050 ns on the flow's extraction, but 1,369 frozen cells moved by the
+antenna rounds' diode placement, and its sign-off failed `electrical` on
+one frozen SRAM input's slew that a reroute had lengthened. Run E8 took
+E7's patch through the later stages with the antenna rounds locking the
+placed cells: setup +0.455 ns and hold +0.051 ns on the flow's
+extraction, no frozen cell moved. E8's sign-off is not recorded here.
 
 T43's ECO half was stopped in its sizing stage, since its sign-off would
 have ended after the session's time. No `make signoff` from an empty
@@ -112,8 +115,8 @@ run yet, so its targets are not listed here; run E7's figures are in
   - Open: one `make signoff` from an empty folder that signs off the ECO
     database, then release 1.0. Run T43 signed off the frozen half; its
     ECO half was stopped for time.
-  - The ECO's routing is slow: each antenna round reruns the detailed
-    router over the whole design (80 minutes for E7's route stage).
+  - The ECO stages of E8 ran at 4 threads on E7's patch; a release run
+    repeats them at `ECO_THREADS=8`.
 - Hand-off: the views of T42's database were built by `make handoff`.
   The ECO's views were built only from E4's database, which is wrong.
   No ECO timing summary is committed, since no correct ECO database has
