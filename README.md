@@ -99,9 +99,9 @@ run yet, so its targets are not listed here; run E7's figures are in
 
 - The `routing` item `top_layer` counts the signal pads' TopMetal2 bond
   pads as wires: a `tool:` row, with `make check-route` (item layers)
-  standing in. Tried again with signoff 1.6d on T42's database and on
-  E4's ECO database: it fails the same way on both. The row in
-  `signoff/pending` now covers both configurations.
+  standing in. Tried again with signoff 1.6d on the databases of runs
+  T42 and T43 and on the ECO databases of E4 and E7: it fails the same
+  way on each. The row in `signoff/pending` covers both configurations.
 - The cell count: tie cells for each tied SRAM pin, the tree's dummy
   loads and buffer chains listed by `make cell-audit` are still in.
 - Second-peak ECO:
