@@ -156,8 +156,8 @@ of writing these items are open:
 - Revision 2 is not signed off in a release run. Run E4's database had
   a fault in its netlist patch (the second peak broke the rule for equal
   powers). The patch is now proven equal to the patched RTL's
-  synthesis, and sign-off's equivalence, RTL and gate-level checks pass
-  on it (run E7); the state of E7's full sign-off is in the README. A
+  synthesis, and run E8's database reached SIGNOFF OPEN with only the
+  tool row open, outside a release run (see the README). A
   board designer should not rely on the second-peak registers until the
   README states SIGNOFF PASS, or SIGNOFF OPEN with only tool rows, for
   revision 2 from a release run.

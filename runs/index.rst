@@ -69,7 +69,7 @@ E4  fence, taps, second repair     signoff +0.326    0.000     +0.044     0     
 E5  E4 with slew repair            final   +0.324    0.000     +0.046     0         46,329     --    802,276       5560400 [22]_
 E6  index-correlated patch words   patch   --        --        --         --        46,329     --    802,276       5560400 [23]_
 E7  patch proven by SAT sweeping   final   +0.215    0.000     +0.050     0         46,329     --    802,276       c838e47 [24]_
-E8  antenna rounds lock cells      final   +0.455    0.000     +0.051     0         46,329     --    802,276       53e167d [26]_
+E8  antenna rounds lock cells      signoff +0.455    0.000     +0.051     0         46,329     0     802,276       53e167d [26]_
 T43 release run from empty         signoff +0.245    0.000     +0.051     0         42,361     0     739,573       c838e47 [25]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
@@ -169,8 +169,8 @@ T43 release run from empty         signoff +0.245    0.000     +0.051     0     
    database is T42's. The ECO half was stopped in its sizing stage.
 .. [26] E7's patch stage database, then the route, sizing and final
    stages at 53e167d and 4 threads, with the antenna rounds locking the
-   placed cells; no frozen cell moved. The flow's own figures on its
-   final extraction.
+   placed cells; no frozen cell moved. Sign-off (runs/e8_signoff.txt):
+   SIGNOFF OPEN with 28 checks passed and only the tool row open.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.

@@ -195,7 +195,25 @@ frozen cells moved                        0 (0.12% moved or resized)
 placed cells (area)                       63,921 (1,164,611 um2)
 ========================================= =====================
 
-The project's checks and sign-off of E8 were started after its final stage; their results are not recorded in this file.
+Sign-off of E8
+--------------
+
+``signoff run signoff/antthrush_eco.toml --record`` at ``-j 14`` ended
+SIGNOFF OPEN with 28 checks passed and only the ``routing`` item
+``top_layer`` open, a ``tool:`` row (``runs/e8_signoff.txt``). Setup is
++0.455 ns and hold +0.051 ns; ``electrical`` passes 19 of 19, DRC 3 of 3,
+LVS 25 of 25; ``frozen``, ``equiv``, ``rtl``, ``gatesim`` (20 of 20),
+``bench``, ``mutants``, ``ir`` and ``goals`` (5 of 5, among them the
+moved cells and ``bench_second_cell_cycles`` = 239,659) pass. The run
+wrote the ``antthrush_eco`` rows of ``runs/signoff.csv``. It took 55
+minutes.
+
+The project's checks of E8's database pass: ``eco-check-route`` (ECO
+area of 1,291 cells, chains of 1,945 to 1,948, frozen floorplan),
+``eco-clock-report``, ``eco-four-state``, ``eco-scan-shift`` and
+``eco-current-density``. ``make handoff`` built its views, and
+``make pinout`` on it gave the committed pinout unchanged.
+``doc/timing_eco.rst`` is generated from this sign-off's output.
 
 The release run T43
 ===================

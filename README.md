@@ -48,7 +48,7 @@ its figures. `doc/timing_frozen.rst` is the timing summary at every
 corner, generated from T43's sign-off output. The hand-off views
 (`make handoff`) and `doc/pinout.rst` were built from T42's database.
 
-**Revision 2 (ECO) is not signed off.** The netlist patch is now proven
+**Revision 2 (ECO) is not yet signed off in a release run.** The netlist patch is now proven
 equal to the patched synthesis (`runs/r13_sat_patch.rst`):
 `scripts/eco_netlist.py` proves wide cones by SAT sweeping in ABC, and
 the patch is 4,098 cells. On the patch stage's database, sign-off's
@@ -59,12 +59,23 @@ antenna rounds' diode placement, and its sign-off failed `electrical` on
 one frozen SRAM input's slew that a reroute had lengthened. Run E8 took
 E7's patch through the later stages with the antenna rounds locking the
 placed cells: setup +0.455 ns and hold +0.051 ns on the flow's
-extraction, no frozen cell moved. E8's sign-off is not recorded here.
+extraction, no frozen cell moved. **E8's sign-off ended SIGNOFF OPEN
+with 28 checks passed and only the tool row `top_layer` open**
+(`runs/e8_signoff.txt`): setup +0.455 ns, hold +0.051 ns, DRC, LVS
+(25 of 25), IR drop, the frozen check, equiv, rtl, gatesim, the bench
+and mutants pass, and the goals (no frozen cell moved; second-peak cell
+cycles 239,659 against 242,000) are met. The project's ECO checks
+(`eco-check-route`, `eco-clock-report`, `eco-four-state`,
+`eco-scan-shift`, `eco-current-density`) pass on it, its hand-off views
+build, and its pinout is the same as revision 1's.
+`doc/timing_eco.rst` is its timing summary. E8 ran outside
+`make signoff`, with its last stages at 4 threads, so it is not yet a
+release run.
 
 T43's ECO half was stopped in its sizing stage, since its sign-off would
 have ended after the session's time. No `make signoff` from an empty
-folder has yet signed off both databases, so release 1.0 is not yet
-named.
+folder has yet signed off both databases at commit 53e167d or later, so
+release 1.0 is not yet named.
 
 Runs are listed in `runs/index.rst`.
 
@@ -112,15 +123,15 @@ run yet, so its targets are not listed here; run E7's figures are in
   - The netlist patch is proven equal to the patched synthesis, by
     exhaustive simulation on narrow cones and SAT sweeping on wide ones
     (`runs/r13_sat_patch.rst`).
-  - Open: one `make signoff` from an empty folder that signs off the ECO
-    database, then release 1.0. Run T43 signed off the frozen half; its
-    ECO half was stopped for time.
+  - Open: one `make signoff` from an empty folder at 53e167d or later
+    that signs off the ECO database (E8 did, outside `make signoff`),
+    then release 1.0. Run T43 signed off the frozen half; its ECO half
+    was stopped for time.
   - The ECO stages of E8 ran at 4 threads on E7's patch; a release run
     repeats them at `ECO_THREADS=8`.
-- Hand-off: the views of T42's database were built by `make handoff`.
-  The ECO's views were built only from E4's database, which is wrong.
-  No ECO timing summary is committed, since no correct ECO database has
-  been signed off in a release run.
+- Hand-off: the views of T42's database and of E8's ECO database were
+  built by `make handoff`; both are to be built again from the release
+  run.
 
 ## Tools
 
