@@ -22,6 +22,7 @@ help:
 	@echo "make cases          regenerate the bench vectors in tests/cases"
 	@echo "make bench          sign-off of the sources, the bench and its goals"
 	@echo "make mutants        sign-off mutants and coverage"
+	@echo "make unit           spectrum unit test, and its catch of a width mutant"
 	@echo "make early          sign-off early checks on the placed database"
 	@echo "make place          flow through global placement, scan and repair"
 	@echo "make STAGE          one stage and what it needs: $(FLOW_STAGES)"
@@ -326,7 +327,7 @@ signoff-eco:
 # Reference model, bench vectors and sign-off of the function
 # ===========================================================================
 
-.PHONY: model cases check-cases check-eco-proof bench mutants early ci ci-function ci-layout
+.PHONY: model cases check-cases check-eco-proof bench mutants unit early ci ci-function ci-layout
 
 SIGNOFF     := signoff run signoff/antthrush.toml -D flow=$(B)
 SIGNOFF_OUT ?= $(ROOT)/build/signoff
@@ -399,7 +400,13 @@ check-eco-proof:
 	    || { echo "CHECK FAIL eco_netlist.py proved nothing by SAT sweeping"; exit 1; }
 	@echo "CHECK PASS eco_netlist.py refuses the unequal comparator and proves the equal carry"
 
-ci-function: model check-cases check-timing-summary check-eco-proof bench mutants
+# The spectrum unit test on its cases, and its sparse case seen to fail on
+# the narrowest-width mutant of the block exponent logic
+unit:
+	tests/unit/spectrum/run.sh $(SIGNOFF_OUT)/unit/spectrum
+	tests/unit/spectrum/mutant.sh $(SIGNOFF_OUT)/unit/spectrum_mutant
+
+ci-function: model check-cases check-timing-summary check-eco-proof bench mutants unit
 
 ci-layout: place check-place early
 

@@ -243,7 +243,8 @@ Mutant                         Draw    Reason no run catches it
                                        transforms of the runs give widths of 14 and 15 bits.
                                        Only a capture whose folded points are zero but for a
                                        few would give a width of 2, and that case needs a
-                                       capture and a cell of its own.
+                                       capture and a cell of its own. The spectrum unit
+                                       test's ``sparse`` case catches it (section 3).
 ``antthrush_spi.sv:143``       control The request address is loaded on every falling edge, so
                                        it takes the next frame's address from period 9 on,
                                        without a change of the request toggle. The core takes
@@ -269,8 +270,14 @@ the mutant.
 The first two and the last of the table, and the mutant of line 145 by
 the reasoning above, change no output for any input that the interface
 specification allows. The third would take a crafted capture and
-another ``CELL`` entry, about 4.8 ms of simulated time or 8 s of run time,
-which the runs cannot spend together. Of the survivors of the last run
+another ``CELL`` entry in the chip's bench, about 4.8 ms of simulated time
+or 8 s of run time, which the runs cannot spend together. It is caught one
+level down instead: the ``sparse`` case of the spectrum unit test
+(section 3) gives a forward transform whose outputs all lie within -2 and
+1, and ``tests/unit/spectrum/mutant.sh`` builds the unit test on a copy of
+the RTL with this mutant and passes only if that case fails. Sign-off's
+draw runs the chip's bench alone, so it still reports the mutant as a
+survivor. Of the survivors of the last run
 before four lanes, the power sum of the peak search and the C/A G2
 sequence of the lanes are caught now, and the two of the FFT engine are
 the first two above.
@@ -345,8 +352,11 @@ spectrum check.
 
 ``tests/unit/spectrum/run.sh`` builds ``antthrush_spectrum`` with its bank
 ports and the PDK's cell and SRAM models in Verilator and runs it on the
-cases ``peak``, ``random`` and ``extreme``, with ``small`` available as
-well. For each case ``vectors.py`` writes the stimulus and the model's bank
+cases ``peak``, ``random``, ``extreme`` and ``sparse``, with ``small``
+available as well. In ``sparse`` the signal is a single point of 1, so
+that every forward output lies within -2 and 1 and the transform reports
+the narrowest width, 2 bits; the product step's shift then follows from
+it (3 against the code's 15 bits). For each case ``vectors.py`` writes the stimulus and the model's bank
 images. The test loads the twiddle table, writes the code and signal
 groups, runs the code transform, the forward transform, the product step
 and the inverse transform, and compares all 8,192 words of the banks after
@@ -357,8 +367,14 @@ scaled by the shift that the previous stage decided. The RTL assertions of
 the unit are evaluated as well. It covers R4, R10 and R19.
 
 A case is about 360,000 cycles of a 10 ns clock. The last run passed all
-three cases with no differing word and no assertion, in 2 min 39 s
-including the build, on two threads.
+four cases with no differing word and no assertion, in 3 min 22 s
+including the build, on two threads of a machine that was also running a
+layout. ``make unit`` runs the test and then ``mutant.sh``, and ``make ci``
+runs both. On the mutated RTL the ``sparse`` case passed the code and
+forward transforms and differed in all 8,192 words of the product step and
+8,174 of the inverse transform; the mutant check took 1 min 29 s. With
+``MUTANT_CASE=peak``, a case whose widths are 14 and 15 bits, the check
+reported the mutant as surviving and failed, as it must.
 
 4. RTL assertions
 =================

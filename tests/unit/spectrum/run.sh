@@ -7,7 +7,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${1:-$root/build/unit/spectrum}
-cases=${CASES:-"peak random extreme"}
+cases=${CASES:-"peak random extreme sparse"}
+rtl_dir=${RTL_DIR:-$root/rtl}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 macros=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
@@ -19,7 +20,7 @@ rtl=(antthrush_sram_2048x64 antthrush_sram_1024x64 antthrush_clock_gate antthrus
      antthrush_product antthrush_peak antthrush_spectrum)
 sources=()
 for name in "${rtl[@]}"; do
-    sources+=("$root/rtl/$name.sv")
+    sources+=("$rtl_dir/$name.sv")
 done
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --public-flat-rw -j 2 \

@@ -30,6 +30,12 @@ def case_points(case, seed):
     elif case == "small":
         code = rng.integers(-3, 4, count) + 1j * rng.integers(-3, 4, count)
         signal = rng.integers(-2, 3, count) + 1j * rng.integers(-2, 3, count)
+    elif case == "sparse":
+        # one signal point of 1: every forward output lies within -2 to 1,
+        # the narrowest width (2 bits) that a transform can report but zero
+        code = (rng.integers(0, 2, count) * 2 - 1) * 16384 + 0j
+        signal = np.zeros(count, dtype=complex)
+        signal[int(rng.integers(0, count))] = 1
     elif case == "extreme":
         code = np.full(count, -32768 - 32768j)
         signal = np.full(count, -32768 - 32768j)
@@ -60,7 +66,7 @@ def write_images(path, real, imag):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the stimulus and model bank images of one case.")
-    parser.add_argument("case", choices=["peak", "random", "small", "extreme"])
+    parser.add_argument("case", choices=["peak", "random", "small", "sparse", "extreme"])
     parser.add_argument("seed", type=int)
     parser.add_argument("directory", type=Path)
     arguments = parser.parse_args()
