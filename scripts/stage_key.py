@@ -22,6 +22,13 @@ def file_hash(path):
     return digest.hexdigest()
 
 
+def key_name(path):
+    """A path inside the checkout (the working folder) as relative, so that
+    a build folder's keys hold for another checkout of the same files."""
+    relative = os.path.relpath(os.path.abspath(path))
+    return path if relative.startswith("..") else relative
+
+
 def main():
     key_path, *items = sys.argv[1:]
     lines = []
@@ -31,7 +38,7 @@ def main():
         if item == "--design":
             design_path = items[index + 1]
             index += 2
-            lines.append(f"file {design_path} {file_hash(design_path)}")
+            lines.append(f"file {key_name(design_path)} {file_hash(design_path)}")
             root = os.path.dirname(os.path.abspath(design_path))
             for name in json.load(open(design_path))["files"]:
                 path = os.path.join(root, name)
@@ -40,7 +47,7 @@ def main():
         if "=" in item and not os.path.exists(item):
             lines.append(f"var {item}")
         else:
-            lines.append(f"file {item} {file_hash(item)}")
+            lines.append(f"file {key_name(item)} {file_hash(item)}")
         index += 1
 
     text = "\n".join(lines) + "\n"
