@@ -143,8 +143,8 @@ final: $(B)/final.timing
 $(eval $(call openroad_stage,cts,place.odb,flow/settings_route.tcl flow/clock_balance.tcl $(SDC_FILES)))
 $(eval $(call openroad_stage,grt,cts.odb,flow/settings_route.tcl $(SDC_FILES)))
 $(eval $(call openroad_stage,route,grt.odb,flow/settings_route.tcl))
-$(eval $(call openroad_stage,closure,route.odb,flow/settings_route.tcl flow/settings_closure.tcl flow/repair.tcl flow/extract.tcl $(SDC_FILES)))
-$(eval $(call openroad_stage,sizing,closure.odb,flow/settings_route.tcl flow/settings_closure.tcl flow/settings_sizing.tcl flow/repair.tcl flow/extract.tcl $(SDC_FILES)))
+$(eval $(call openroad_stage,closure,route.odb,flow/settings_route.tcl flow/settings_closure.tcl flow/repair.tcl flow/clock_pins.tcl flow/extract.tcl $(SDC_FILES)))
+$(eval $(call openroad_stage,sizing,closure.odb,flow/settings_route.tcl flow/settings_closure.tcl flow/settings_sizing.tcl flow/repair.tcl flow/clock_pins.tcl flow/extract.tcl $(SDC_FILES)))
 $(eval $(call openroad_stage,final,sizing.odb,flow/settings_route.tcl $(SDC_FILES)))
 
 # Parasitics of the routed database, for the closure stage, and of the
@@ -461,7 +461,7 @@ endef
 $(eval $(call eco_stage,eco_patch,frozen.odb,$(ECO)/synth.v scripts/eco_netlist.py flow/settings_closure.tcl flow/settings_eco.tcl flow/repair.tcl $(SDC_FILES)))
 $(eval $(call eco_stage,eco_route,eco_patch.odb,))
 $(eval $(call eco_stage,eco_sizing,eco_route.odb,$(ECO)/eco_route.spef flow/sizing.tcl flow/settings_closure.tcl \
-    flow/settings_sizing.tcl flow/repair.tcl $(SDC_FILES)))
+    flow/settings_sizing.tcl flow/repair.tcl flow/clock_pins.tcl $(SDC_FILES)))
 $(eval $(call eco_stage,eco_final,eco_sizing.odb,$(SDC_FILES)))
 
 # Parasitics of the ECO's routed database, for its sizing stage

@@ -15,5 +15,5 @@
 set sizing_stage     eco_sizing
 set sizing_from      eco_route
 set sizing_overrides {sizing_buffer_max 400 sizing_paths 2000 sizing_setup_margin 0.6
-                      sizing_slew_upsize 1 antenna_lock_placed 1}
+                      sizing_slew_upsize 1 antenna_lock_placed 1 sizing_clock_pins 1}
 source $::env(FLOW_DIR)/sizing.tcl

@@ -24,3 +24,6 @@ set sizing_paths           100
 # Drivers within the closure margin of their slew limit sized up (the
 # ECO's sizing stage sets it)
 set sizing_slew_upsize     0
+# With 1, register clock pins with slow edges get buffers as in closure
+# (flow/clock_pins.tcl); the ECO sets it
+set sizing_clock_pins      0

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/settings_closure.tcl
 source $::env(FLOW_DIR)/settings_sizing.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/clock_pins.tcl
 
 # Closure judges the nets that its repairs change on estimates: in run T32
 # its own view read +0.555 ns on the worst path and the extraction of its
@@ -65,6 +66,20 @@ set held [placed_masters]
 
 remove_fillers
 global_route -start_incremental
+
+# ===========================================================================
+# Clock pins with slow edges
+# ===========================================================================
+
+# The ECO hangs its registers on the tree through its own clock gate, and
+# its leaf nets reach registers that the patch placed outside the ECO
+# area: in run T45 a leaf net of the second-peak slots spanned 730 um and
+# three of its clock pins had 154 to 214 ps at sign-off's typical corner,
+# against 150. The frozen chip's closure stage has already given its pins
+# their buffers, so its sizing stage leaves this off.
+if {$sizing_clock_pins} {
+    buffer_slow_clock_pins $sizing_stage
+}
 
 # ===========================================================================
 # Antenna nets of closure
