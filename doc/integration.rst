@@ -104,8 +104,8 @@ next rising edge at 20 MHz.
 =======
 
 Four scan chains run on ``core_clk`` with ``scan_mode`` = 1: 1,797 to
-1,798 registers long in revision 1 (runs T42 and T43) and 1,945 to
-1,948 in revision 2 (runs E4 and E7), whose new registers join the same
+1,798 registers long in revision 1 (runs T42, T43 and T45) and 1,945 to
+1,948 in revision 2 (runs E4, E7 and T45), whose new registers join the same
 four chains. The tester runs shift at 25 MHz (40 ns period), drives
 ``scan_in[3:0]`` and ``scan_en`` 16 ns after the ``core_clk`` rising edge
 (40% of the period) and samples ``scan_out[3:0]`` 16 ns before the next
@@ -153,14 +153,15 @@ of writing these items are open:
   signal pads' bond pads on TopMetal2 as wires above Metal5. This is a
   tool row in ``signoff/pending`` for both revisions. ``make check-route``
   stands in and shows that no routed signal wire leaves Metal1 to Metal5.
-- Revision 2 is not signed off in a release run. Run E4's database had
-  a fault in its netlist patch (the second peak broke the rule for equal
-  powers). The patch is now proven equal to the patched RTL's
-  synthesis, and run E8's database reached SIGNOFF OPEN with only the
-  tool row open, outside a release run (see the README). A
-  board designer should not rely on the second-peak registers until the
-  README states SIGNOFF PASS, or SIGNOFF OPEN with only tool rows, for
-  revision 2 from a release run.
+- Neither revision is signed off in a release run yet. Revision 1's
+  last sign-off (run T45) is SIGNOFF OPEN with only the tool row open.
+  Revision 2's netlist patch is proven equal to the patched RTL's
+  synthesis; run E8's database reached SIGNOFF OPEN with only the tool
+  row open, and run T45's ECO database failed the clock pin slew at
+  sign-off (see the README). A board designer should
+  not rely on the second-peak registers until the README states SIGNOFF
+  PASS, or SIGNOFF OPEN with only tool rows, for revision 2 from a
+  release run.
 - The input and output budgets of section 4 are the sign-off
   constraints' own. The pads' delays into the board load are read from
   the kit's pad library at its three corners. No board-level

@@ -71,6 +71,8 @@ E6  index-correlated patch words   patch   --        --        --         --    
 E7  patch proven by SAT sweeping   final   +0.215    0.000     +0.050     0         46,329     --    802,276       c838e47 [24]_
 E8  antenna rounds lock cells      signoff +0.455    0.000     +0.051     0         46,329     0     802,276       53e167d [26]_
 T43 release run from empty         signoff +0.245    0.000     +0.051     0         42,361     0     739,573       c838e47 [25]_
+T44 release run from empty         signoff +0.249    0.000     +0.060     0         42,361     0     739,573       caa0900 [27]_
+T45 clock pins of a whole leaf net signoff +0.231    0.000     +0.060     0         42,361     0     739,573       e837e31 [28]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -171,6 +173,15 @@ T43 release run from empty         signoff +0.245    0.000     +0.051     0     
    stages at 53e167d and 4 threads, with the antenna rounds locking the
    placed cells; no frozen cell moved. Sign-off (runs/e8_signoff.txt):
    SIGNOFF OPEN with 28 checks passed and only the tool row open.
+.. [27] make signoff from an empty build folder (runs/t44_signoff.txt).
+   The frozen half ended SIGNOFF FAIL on clocks: two SPI register clock
+   pins at 173 ps against 150 at the typical corner. Its database
+   differs from T43's from the clock tree stage on. The ECO half was
+   stopped in its sizing stage (runs/r14_clock_pin_nets.rst).
+.. [28] make signoff on a build folder holding T44's stages up to
+   routing; closure and everything after it ran anew. Frozen half
+   SIGNOFF OPEN with only the tool row open (runs/t45_signoff.txt). Its
+   ECO half failed clocks on three new registers' clock pins.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.
@@ -190,3 +201,4 @@ The records below give the cause and the fix of each decision.
 - `r11_eco_first_route.rst`: the second-peak ECO routed on T39's database (E1).
 - `r12_eco_closure.rst`: placement, clock taps, repair on global routes and the ECO sizing stage; sign-off of the ECO and the fault in its netlist patch (E2 to E6).
 - `r13_sat_patch.rst`: the ECO netlist patch proven by SAT sweeping, the ECO on it and the release run T43 (E7, E8, T43).
+- `r14_clock_pin_nets.rst`: the release run T44, clock pins of partly buffered leaf nets in closure and in the ECO's sizing stage (T44, T45, E9).
