@@ -70,6 +70,7 @@ E5  E4 with slew repair            final   +0.324    0.000     +0.046     0     
 E6  index-correlated patch words   patch   --        --        --         --        46,329     --    802,276       5560400 [23]_
 E7  patch proven by SAT sweeping   final   +0.215    0.000     +0.050     0         46,329     --    802,276       c838e47 [24]_
 E8  antenna rounds lock cells      signoff +0.455    0.000     +0.051     0         46,329     0     802,276       53e167d [26]_
+E9  ECO sizing clock pin buffers   final   +0.078    0.000     -0.078     0         46,329     0     802,276       11672bc [29]_
 T43 release run from empty         signoff +0.245    0.000     +0.051     0         42,361     0     739,573       c838e47 [25]_
 T44 release run from empty         signoff +0.249    0.000     +0.060     0         42,361     0     739,573       caa0900 [27]_
 T45 clock pins of a whole leaf net signoff +0.231    0.000     +0.060     0         42,361     0     739,573       e837e31 [28]_
@@ -182,6 +183,9 @@ T45 clock pins of a whole leaf net signoff +0.231    0.000     +0.060     0     
    routing; closure and everything after it ran anew. Frozen half
    SIGNOFF OPEN with only the tool row open (runs/t45_signoff.txt). Its
    ECO half failed clocks on three new registers' clock pins.
+.. [29] T45's ECO route database through the ECO's sizing and final
+   stages at 11672bc; the flow's own figures on its final extraction.
+   Stopped in its GDS stage for the hold miss; not signed off.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.

@@ -181,3 +181,23 @@ calls it from the sizing stage as well when ``sizing_clock_pins`` is
 set, which only the ECO's sizing stage does. The frozen stages do the
 same as at e837e31: closure calls the same code, and the frozen sizing
 stage leaves the step off.
+
+Run E9
+======
+
+E9 took T45's ECO route database through the ECO's sizing and final
+stages again at commit 11672bc, at 8 threads, on T45's frozen database
+(the frozen stages' keys were written anew for the new input file and
+their outputs kept, since their code is the same). Its sizing stage gave
+28 register clock pins their buffers, 14 of them as the other pins of a
+net with a slow one, and read setup +0.381 ns and hold +0.051 ns in its
+own view after its repairs. The final stage's extraction then read setup
++0.078 ns and hold **-0.078 ns** at the fast corner (5,426 cells added,
+0 frozen cells moved). The run was stopped in its GDS stage, since a
+database with a hold miss in the flow cannot sign off. The failing paths
+were not read: the final stage's log gives only the figure. The likely
+cause, not checked, is the new clock buffers' later edges at registers
+whose hold the sizing stage judged before the reroute of their clock
+nets. The ECO's sizing stage therefore needs hold repair on parasitics
+that include the clock pin buffers' routes, or the buffers placed in the
+route stage, before its sign-off; this is open.

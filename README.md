@@ -68,7 +68,10 @@ three new second-peak registers on one 730 um leaf net had 153 to
 214 ps of clock slew at the typical corner. The ECO's sizing stage now
 buffers such pins as closure does (commit 11672bc).
 
-The ECO database with this fix has not yet been through sign-off.
+Run E9 took T45's ECO route database through the fixed sizing stage:
+28 clock pins got buffers, but the final extraction read hold -0.078 ns
+at the fast corner (setup +0.078 ns), so it was not signed off. Hold
+repair after the clock pin buffers is open.
 
 No `make signoff` from an empty folder has yet signed off both
 databases, so release 1.0 is not yet named.
@@ -108,8 +111,9 @@ are not listed here; T45's ECO figures are in `runs/r14_clock_pin_nets.rst`.
   T42 to T45 and on the ECO databases of E4, E7, E8 and T45: it fails
   the same way on each. The row in `signoff/pending` covers both
   configurations.
-- Release 1.0: one `make signoff` from an empty folder at commit 11672bc
-  or later that signs off both databases. T44 was one at caa0900 and
+- Release 1.0: one `make signoff` from an empty folder that signs off
+  both databases, after the ECO's hold repair with its clock pin buffers
+  (run E9: -0.078 ns) is fixed. T44 was one at caa0900 and
   failed `clocks` on the frozen half; the fixes are in, and T45
   ran its stages from closure on only.
 - Repeatability: T44's clock tree stage mirrored one cell fewer than
