@@ -185,7 +185,8 @@ T45 clock pins of a whole leaf net signoff +0.231    0.000     +0.060     0     
    ECO half failed clocks on three new registers' clock pins.
 .. [29] T45's ECO route database through the ECO's sizing and final
    stages at 11672bc; the flow's own figures on its final extraction.
-   Stopped in its GDS stage for the hold miss; not signed off.
+   Sign-off (runs/e9_signoff.txt) stopped after 24 checks with slack
+   failed on hold (4 endpoints, -0.078 ns); clocks passed.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.

@@ -192,12 +192,21 @@ their outputs kept, since their code is the same). Its sizing stage gave
 28 register clock pins their buffers, 14 of them as the other pins of a
 net with a slow one, and read setup +0.381 ns and hold +0.051 ns in its
 own view after its repairs. The final stage's extraction then read setup
-+0.078 ns and hold **-0.078 ns** at the fast corner (5,426 cells added,
-0 frozen cells moved). The run was stopped in its GDS stage, since a
-database with a hold miss in the flow cannot sign off. The failing paths
-were not read: the final stage's log gives only the figure. The likely
-cause, not checked, is the new clock buffers' later edges at registers
-whose hold the sizing stage judged before the reroute of their clock
-nets. The ECO's sizing stage therefore needs hold repair on parasitics
-that include the clock pin buffers' routes, or the buffers placed in the
-route stage, before its sign-off; this is open.
++0.078 ns and hold -0.078 ns at the fast corner (5,426 cells added,
+0 frozen cells moved).
+
+The GDS was streamed and ``make signoff-eco`` ran: the project's ECO
+checks passed, and the sign-off was stopped after 24 checks, before
+``ir``, ``drc``, ``lvs`` and ``goals``, since ``slack`` had failed
+(``runs/e9_signoff.txt``). ``clocks`` now passed, with every clock pin
+within 150 ps. ``slack`` failed hold at the typical and fast corners in
+both modes: 4 endpoints at the fast corner, the worst -0.078 ns, from
+``u_core.u_spectrum.u_peak.g_rank[1].entry[5]`` to the scan data input
+(``SCD``) of ``g_slot[7].slot_power[21]``, a new register. The other
+endpoints were not read. The likely cause, not checked, is the later
+clock edge that a clock pin buffer gives such a register, on a short
+path that the sizing stage's hold repair judged before the reroute of
+its clock net. The ECO's hold repair after the clock pin buffers is
+open: put the buffers in the ECO's route stage, ahead of its hold
+repair on routed parasitics, or repair hold once more after their
+reroute.

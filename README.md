@@ -69,9 +69,10 @@ three new second-peak registers on one 730 um leaf net had 153 to
 buffers such pins as closure does (commit 11672bc).
 
 Run E9 took T45's ECO route database through the fixed sizing stage:
-28 clock pins got buffers, but the final extraction read hold -0.078 ns
-at the fast corner (setup +0.078 ns), so it was not signed off. Hold
-repair after the clock pin buffers is open.
+28 clock pins got buffers and sign-off's `clocks` passed, but `slack`
+failed hold on 4 endpoints at the fast corner, the worst -0.078 ns into
+a new register's scan data input (`runs/e9_signoff.txt`). Hold repair
+after the clock pin buffers is open.
 
 No `make signoff` from an empty folder has yet signed off both
 databases, so release 1.0 is not yet named.
