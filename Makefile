@@ -113,7 +113,7 @@ $(eval $(call openroad_stage,place,stitch.odb,$(SDC_FILES)))
 
 # Timing of the placed design in each mode, as sign-off sets them
 $(B)/timing.key: FORCE | $(B)/logs
-	@$(KEY) $@ flow/timing.tcl $(COMMON) $(foreach mode,$(MODE_SDC),$(lastword $(subst =, ,$(mode)))) MODES="$(MODE_SDC)"
+	@$(KEY) $@ flow/timing.tcl $(COMMON) $(foreach mode,$(MODE_SDC),$(lastword $(subst =, ,$(mode)))) MODES="$(subst $(ROOT)/,,$(MODE_SDC))"
 
 $(B)/place.timing: $(B)/timing.key $(B)/place.odb
 	@for pair in $(MODE_SDC); do \
@@ -460,15 +460,22 @@ endef
 
 $(eval $(call eco_stage,eco_patch,frozen.odb,$(ECO)/synth.v scripts/eco_netlist.py flow/settings_closure.tcl flow/settings_eco.tcl flow/repair.tcl $(SDC_FILES)))
 $(eval $(call eco_stage,eco_route,eco_patch.odb,))
-$(eval $(call eco_stage,eco_sizing,eco_route.odb,$(ECO)/eco_route.spef flow/sizing.tcl flow/settings_closure.tcl \
+$(eval $(call eco_stage,eco_clock_pins,eco_route.odb,$(ECO)/eco_route.spef flow/settings_closure.tcl \
+    flow/repair.tcl flow/clock_pins.tcl $(SDC_FILES)))
+$(eval $(call eco_stage,eco_sizing,eco_clock_pins.odb,$(ECO)/eco_clock_pins.spef flow/sizing.tcl flow/settings_closure.tcl \
     flow/settings_sizing.tcl flow/repair.tcl flow/clock_pins.tcl $(SDC_FILES)))
 $(eval $(call eco_stage,eco_final,eco_sizing.odb,$(SDC_FILES)))
 
-# Parasitics of the ECO's routed database, for its sizing stage
-$(ECO)/eco_route.spef: $(ECO)/eco_route.odb flow/extract.tcl
-	@echo "== extract eco_route"
-	@cd $(ECO) && $(ECO_ENV) EXTRACT_STAGE=eco_route openroad -no_init -exit $(ROOT)/flow/extract.tcl \
-	    > logs/extract.eco_route.log 2>&1 || { rm -f $@; tail -20 $(ECO)/logs/extract.eco_route.log; exit 1; }
+# Parasitics of the ECO's routed database, for its clock pin stage, and of
+# that stage's database, for the sizing stage
+define eco_extract
+$(ECO)/$(1).spef: $(ECO)/$(1).odb flow/extract.tcl
+	@echo "== extract $(1)"
+	@cd $(ECO) && $(ECO_ENV) EXTRACT_STAGE=$(1) openroad -no_init -exit $(ROOT)/flow/extract.tcl \
+	    > logs/extract.$(1).log 2>&1 || { rm -f $$@; tail -20 $(ECO)/logs/extract.$(1).log; exit 1; }
+endef
+$(eval $(call eco_extract,eco_route))
+$(eval $(call eco_extract,eco_clock_pins))
 
 # Streamed layout of the ECO database, as for the frozen chip
 $(ECO)/final/antthrush.gds: $(ECO)/eco_final.odb scripts/gds.py flow/gds_fill.toml

@@ -71,12 +71,11 @@ global_route -start_incremental
 # Clock pins with slow edges
 # ===========================================================================
 
-# The ECO hangs its registers on the tree through its own clock gate, and
-# its leaf nets reach registers that the patch placed outside the ECO
-# area: in run T45 a leaf net of the second-peak slots spanned 730 um and
-# three of its clock pins had 154 to 214 ps at sign-off's typical corner,
-# against 150. The frozen chip's closure stage has already given its pins
-# their buffers, so its sizing stage leaves this off.
+# Off in both uses (sizing_clock_pins 0): the frozen chip's closure stage
+# and the ECO's clock pin stage (flow/eco_clock_pins.tcl) have already
+# given the pins their buffers. Buffers put in here carry no extracted
+# wire in the stage's view: in run E9, with this on for the ECO, hold
+# repair read +0.051 ns and the extraction of its result -0.078 ns.
 if {$sizing_clock_pins} {
     buffer_slow_clock_pins $sizing_stage
 }
