@@ -71,9 +71,11 @@ E6  index-correlated patch words   patch   --        --        --         --    
 E7  patch proven by SAT sweeping   final   +0.215    0.000     +0.050     0         46,329     --    802,276       c838e47 [24]_
 E8  antenna rounds lock cells      signoff +0.455    0.000     +0.051     0         46,329     0     802,276       53e167d [26]_
 E9  ECO sizing clock pin buffers   final   +0.078    0.000     -0.078     0         46,329     0     802,276       11672bc [29]_
+E10 ECO clock pin stage            signoff +0.159    0.000     +0.045     0         46,329     1     802,276       b380508 [30]_
 T43 release run from empty         signoff +0.245    0.000     +0.051     0         42,361     0     739,573       c838e47 [25]_
 T44 release run from empty         signoff +0.249    0.000     +0.060     0         42,361     0     739,573       caa0900 [27]_
 T45 clock pins of a whole leaf net signoff +0.231    0.000     +0.060     0         42,361     0     739,573       e837e31 [28]_
+T46 release run from empty         signoff +0.214    0.000     +0.049     0         42,361     0     739,573       b380508 [31]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -187,6 +189,15 @@ T45 clock pins of a whole leaf net signoff +0.231    0.000     +0.060     0     
    stages at 11672bc; the flow's own figures on its final extraction.
    Sign-off (runs/e9_signoff.txt) stopped after 24 checks with slack
    failed on hold (4 endpoints, -0.078 ns); clocks passed.
+.. [30] T45's ECO route database through the ECO's clock pin, sizing
+   and final stages at b380508. Sign-off (runs/e10_signoff.txt): SIGNOFF
+   FAIL, 26 checks passed; slack and clocks passed, drc failed Metal5
+   coverage (M5Fil.h, 24.83%) and rtl failed (runs/r14_clock_pin_nets.rst).
+.. [31] make signoff from an empty build folder, with the checkout
+   beside the lock (runs/t46_signoff.txt, runs/r15_release.rst). The
+   frozen half ended SIGNOFF OPEN with only the tool row open. The ECO
+   half (setup +0.329 ns, hold +0.050 ns, 0 frozen cells moved) failed
+   drc on Metal5 coverage (M5Fil.h, 24.87%).
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.
@@ -206,4 +217,5 @@ The records below give the cause and the fix of each decision.
 - `r11_eco_first_route.rst`: the second-peak ECO routed on T39's database (E1).
 - `r12_eco_closure.rst`: placement, clock taps, repair on global routes and the ECO sizing stage; sign-off of the ECO and the fault in its netlist patch (E2 to E6).
 - `r13_sat_patch.rst`: the ECO netlist patch proven by SAT sweeping, the ECO on it and the release run T43 (E7, E8, T43).
-- `r14_clock_pin_nets.rst`: the release run T44, clock pins of partly buffered leaf nets in closure and in the ECO's sizing stage (T44, T45, E9).
+- `r14_clock_pin_nets.rst`: the release run T44, clock pins of partly buffered leaf nets in closure and in the ECO's sizing stage and its own clock pin stage (T44, T45, E9, E10).
+- `r15_release.rst`: the release runs T46 and T47, and the Metal5 fill.

@@ -202,11 +202,79 @@ checks passed, and the sign-off was stopped after 24 checks, before
 within 150 ps. ``slack`` failed hold at the typical and fast corners in
 both modes: 4 endpoints at the fast corner, the worst -0.078 ns, from
 ``u_core.u_spectrum.u_peak.g_rank[1].entry[5]`` to the scan data input
-(``SCD``) of ``g_slot[7].slot_power[21]``, a new register. The other
-endpoints were not read. The likely cause, not checked, is the later
-clock edge that a clock pin buffer gives such a register, on a short
-path that the sizing stage's hold repair judged before the reroute of
-its clock net. The ECO's hold repair after the clock pin buffers is
-open: put the buffers in the ECO's route stage, ahead of its hold
-repair on routed parasitics, or repair hold once more after their
-reroute.
+(``SCD``) of ``g_slot[7].slot_power[21]``, a new register. The cause
+was read afterwards on E9's final database and its extraction (fast
+corner, functional constraints, six worst hold paths): each of the four
+failing endpoints is a new second-peak register behind a clock pin
+buffer. On the worst, the buffer's input lies at the end of the long
+leaf wire (0.095 ns of wire delay, 0.183 ns of slew at the fast corner)
+and the buffer adds 0.117 ns, so the register's clock edge comes 2.121
+ns after the source's, against 1.362 ns at the launching register,
+while its data passes one hold buffer (1.880 ns). The sizing stage had
+put the buffers in at its start, on the extraction of the routed
+database, and its hold repair judged the buffered leaf nets with no
+wire at all, since their connections had changed.
+
+Run E10
+=======
+
+Commit b380508 puts the clock pin buffers into an ECO stage of their
+own, ``eco_clock_pins`` (``flow/eco_clock_pins.tcl``), between the ECO's
+route and sizing stages. It loads the routed ECO database and its
+extraction, buffers the pins with the same procedure, and routes the
+changed nets as the repair stages do (unchanged cells locked). Its
+database is extracted, and the ECO's sizing stage starts from that
+extraction with ``sizing_clock_pins`` off. This is the frozen chip's
+order too: closure buffers the pins and reroutes, and sizing repairs on
+closure's extraction.
+
+E10 ran these stages at 8 threads on a copy of E9's build folder, from
+T45's ECO route database:
+
+========================================= =====================
+Figure                                    E10
+========================================= =====================
+clock pin buffers (of them whole-net)     28 (14)
+clock pin stage: rerouted nets            34, 0 markers
+sizing stage's start, setup, hold         -1.342 ns, -0.053 ns
+sizing stage's own view, setup, hold      +0.378 ns, +0.050 ns
+sizing stage: resized, weak-driver        100, 9
+buffers, slew buffers                     5
+sizing stage's reroute                    342 nets, 0 markers
+final extraction, setup (slow)            +0.159 ns
+final extraction, hold (fast)             +0.045 ns
+cells added, removed, resized             5,432, 153, 80
+frozen cells moved                        0 (0.14% moved or resized)
+placed cells (area)                       63,968 (1,165,913 um2)
+========================================= =====================
+
+The sizing stage now sees the hold misses that the buffers make
+(-0.053 ns at its start), and its view after repair (+0.050 ns) is
+within 5 ps of the final extraction's (+0.045 ns). The clock pin stage
+and its extraction took about 4 minutes.
+
+The GDS was streamed and ``make signoff-eco SIGNOFF_ECO_J=6`` ran on
+E10's database (signoff 1.6d, beside the first stages of release run
+T46 at 8 threads, so the machine was loaded). The project's ECO checks
+passed. SIGNOFF FAIL, 26 checks passed, with ``routing`` open on the
+tool row and two checks failed (``runs/e10_signoff.txt``):
+
+* ``slack`` and ``clocks`` passed: the hold misses of E9 are gone, and
+  every clock pin is within 150 ps.
+* ``drc`` failed M5Fil.h, the Metal5 coverage of an 800 um window:
+  24.83% from (2000, 1200) to (2800, 2000) um, which holds the ECO area,
+  against 25%. The fill of the GDS stage gave Metal5 wide tiles only,
+  kept 1.0 um from drawn metal, and the ECO's reroutes there leave too
+  little room for them. Commit 79eef55 gives Metal5 the passes of
+  Metal3, whose filler rules are the same (``flow/gds_fill.toml``); a
+  trial on run T46's databases is given there and in
+  ``runs/r15_release.rst``.
+* ``rtl`` failed: 364 of 7,995 registers' next states and 96 of 3,166
+  SRAM inputs differ from the RTL, with 118 RTL registers and 3 netlist
+  registers left without a partner. The check's folder holds a second
+  reading of the RTL (``read_slang-optimised``), begun 45 minutes after
+  the first, whose register count (7,995) is not the 8,093 of E8's
+  passing run. In run T46's ECO sign-off, on a database with the same
+  patch and the same stages, ``rtl`` passed 7 of 7 items. The reason why
+  the command took its second reading in E10 was not read; the load of
+  the machine is the one difference seen.
