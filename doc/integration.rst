@@ -104,9 +104,9 @@ next rising edge at 20 MHz.
 =======
 
 Four scan chains run on ``core_clk`` with ``scan_mode`` = 1: 1,797 to
-1,798 registers long in revision 1 (runs T42, T43 and T45) and 1,945 to
-1,948 in revision 2 (runs E4, E7 and T45), whose new registers join the same
-four chains. The tester runs shift at 25 MHz (40 ns period), drives
+1,798 registers long in revision 1 (runs T42, T43, T45 and T46) and 1,945
+to 1,948 in revision 2 (runs E4, E7, T45 and T46), whose new registers join
+the same four chains. The tester runs shift at 25 MHz (40 ns period), drives
 ``scan_in[3:0]`` and ``scan_en`` 16 ns after the ``core_clk`` rising edge
 (40% of the period) and samples ``scan_out[3:0]`` 16 ns before the next
 rising edge. In scan mode the sample and SPI registers also run on

@@ -127,3 +127,45 @@ only its GDS stage was older than the changed file. T47 therefore
 streamed both GDS files anew and ran both sign-offs and the project's
 checks, on the databases that T46 built from an empty folder at
 b380508. It is not itself a run from an empty folder.
+
+Frozen half
+-----------
+
+The frozen GDS stage took 21 minutes. T47's frozen sign-off
+(``runs/t47_signoff.txt``): SIGNOFF OPEN, 28 checks passed, ``lock``
+and ``drc`` among them, and only the tool row open. Its figures are
+T46's, as the database is the same: setup +0.214 ns, hold +0.049 ns,
+IR drop 1.21%. ``drc`` ran the kit's 591 rules and its density deck
+with no marker, and found the GDS equal to the database. The project's
+checks of the frozen chip passed again.
+
+``make handoff THREADS=4`` built the frozen hand-off views from T47's
+stream in 2 minutes, and ``make pinout`` wrote a pad list equal to the
+committed ``doc/pinout.rst``.
+
+Run T48: a rebuild
+==================
+
+T48 built the ECO's final database from an empty build folder at commit
+79eef55 and 8 threads (``make`` of ``build/flow/eco/eco_final.odb``, in a
+checkout of its own), to see whether a rebuild gives T46's databases.
+It does not. Its stages up to the clock tree wrote the same logs as
+T46's, but the clock tree stage's database differs: two
+``sg13g2_buf_16`` clock buffers of the tree, ``clkbuf_2_0_2_core_clk_core``
+and ``clkbuf_3_2_2_u_core.fe_clk_int_regs``, stand at the same places
+with their orientations swapped between S and FS (DEF written from each
+database). The stage's detailed placement mirrors cells to shorten
+wires, and reported the same count (23,139) in both runs; the two flips
+leave the wire length the same to the report's precision, and which one
+the placer takes is not fixed. From global routing on the runs differ.
+
+T48's clock tree database is the same file as T44's, and its final
+database the same DEF, byte for byte, as T45's (58,689 cells), which
+signed off OPEN in T45 with the fill of that time. T46's (58,724 cells)
+is another branch, and T42's and T43's (23,140 cells mirrored at the
+clock tree stage) a third. A rebuild at a fixed thread count therefore
+gives one of at least three frozen databases, each of which has signed
+off OPEN with only the tool row (T43, T45, T46), and the release figures
+name the one that was built (T46's). Fixing the
+placer's choice, for example by leaving symmetric clock buffers out of
+the mirroring, is open.
