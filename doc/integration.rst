@@ -153,15 +153,13 @@ of writing these items are open:
   signal pads' bond pads on TopMetal2 as wires above Metal5. This is a
   tool row in ``signoff/pending`` for both revisions. ``make check-route``
   stands in and shows that no routed signal wire leaves Metal1 to Metal5.
-- Neither revision is signed off in a release run yet. Revision 1's
-  last sign-off (run T45) is SIGNOFF OPEN with only the tool row open.
-  Revision 2's netlist patch is proven equal to the patched RTL's
-  synthesis; run E8's database reached SIGNOFF OPEN with only the tool
-  row open, and run T45's ECO database failed the clock pin slew at
-  sign-off (see the README). A board designer should
-  not rely on the second-peak registers until the README states SIGNOFF
-  PASS, or SIGNOFF OPEN with only tool rows, for revision 2 from a
-  release run.
+- Both revisions are SIGNOFF OPEN with only that tool row open, in run
+  T47 (commit 79eef55), on the databases that release run T46 built from
+  an empty folder at b380508; T47 streamed them again with a new Metal5
+  fill and signed them off. Release 1.0 is named in the README only once
+  one ``make signoff`` from an empty folder signs off both. A rebuild
+  from an empty folder can give a slightly different database (two
+  clock buffers mirrored the other way), as the README says.
 - The input and output budgets of section 4 are the sign-off
   constraints' own. The pads' delays into the board load are read from
   the kit's pad library at its three corners. No board-level

@@ -76,6 +76,8 @@ T43 release run from empty         signoff +0.245    0.000     +0.051     0     
 T44 release run from empty         signoff +0.249    0.000     +0.060     0         42,361     0     739,573       caa0900 [27]_
 T45 clock pins of a whole leaf net signoff +0.231    0.000     +0.060     0         42,361     0     739,573       e837e31 [28]_
 T46 release run from empty         signoff +0.214    0.000     +0.049     0         42,361     0     739,573       b380508 [31]_
+T47 Metal5 fill, T46's databases   signoff +0.214    0.000     +0.049     0         42,361     0     739,573       79eef55 [32]_
+T48 rebuild from empty             final   +0.231    --        +0.060     0         42,361     --    739,573       79eef55 [33]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -198,6 +200,13 @@ T46 release run from empty         signoff +0.214    0.000     +0.049     0     
    frozen half ended SIGNOFF OPEN with only the tool row open. The ECO
    half (setup +0.329 ns, hold +0.050 ns, 0 frozen cells moved) failed
    drc on Metal5 coverage (M5Fil.h, 24.87%).
+.. [32] make signoff on T46's build folder at 79eef55: only the two GDS
+   stages ran again. Frozen and ECO halves SIGNOFF OPEN with only the tool
+   row open (runs/t47_signoff.txt). ECO: setup +0.329 ns, hold +0.050 ns,
+   42 cells moved by sign-off's count against 1,761.
+.. [33] The ECO's final database built from an empty folder at 79eef55.
+   Its frozen final DEF is T45's byte for byte (T45's figures shown), its
+   ECO final DEF E10's; not signed off (runs/r15_release.rst).
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.

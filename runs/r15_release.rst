@@ -143,6 +143,35 @@ checks of the frozen chip passed again.
 stream in 2 minutes, and ``make pinout`` wrote a pad list equal to the
 committed ``doc/pinout.rst``.
 
+ECO half
+--------
+
+The ECO's GDS stage took 23 minutes. Its project checks passed, and
+T47's ECO sign-off (``runs/t47_signoff.txt``), which ran alone after the
+frozen one, ended SIGNOFF OPEN: 29 checks passed, ``lock``, ``frozen``,
+``rtl``, ``drc``, ``lvs`` and ``goals`` among them, and only the tool
+row open. ``drc`` ran the same rules with no marker, the Metal5 window
+over the ECO area among them.
+
+========================================= =====================
+Figure                                    T47 ECO
+========================================= =====================
+setup (func, slow)                        +0.329 ns
+hold (fast)                               +0.050 ns
+placed cells, area                        64,045, 1,166,832 um2
+cells moved (sign-off's count, limit)     42 (1,761)
+cycles of one cell with the second peak   239,659 (at most 242,000)
+static IR drop                            1.21%
+power on the load-phase workload          113.8 mW (an estimate)
+========================================= =====================
+
+``make handoff`` built the ECO database's hand-off views from T47's
+stream (``HANDOFF_FROM`` and ``HANDOFF_DIR`` set to the ECO's folders) in
+2 minutes, and ``make pinout`` on the ECO database wrote a pad list equal
+to the committed ``doc/pinout.rst``. ``doc/timing_frozen.rst`` and
+``doc/timing_eco.rst`` were generated from T47's sign-off output, and
+``runs/signoff.csv`` holds T47's figures from both ``--record`` runs.
+
 Run T48: a rebuild
 ==================
 
@@ -169,3 +198,10 @@ off OPEN with only the tool row (T43, T45, T46), and the release figures
 name the one that was built (T46's). Fixing the
 placer's choice, for example by leaving symmetric clock buffers out of
 the mirroring, is open.
+
+The ECO's stages repeat: on T48's frozen database (T45's) they wrote
+patch and route databases that are the same files as T45's ECO's, a
+clock pin database that is the same file as E10's, and a final DEF equal
+byte for byte to E10's (setup +0.159 ns, hold +0.045 ns on the flow's
+extraction). T48 took 2 hours to the ECO's final database, beside the
+sign-offs of T47.

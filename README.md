@@ -8,8 +8,8 @@ time-domain lanes, each testing one ionospheric delay hypothesis. A host
 MCU drives it over an SPI target. The core runs at 85 MHz with 11 kit
 SRAMs inside a 56-pad ring.
 
-![Routed chip, revision 1 (run T45)](runs/routed_small.png)
-![Routed chip, revision 2 (run E8)](runs/eco_routed_small.png)
+![Routed chip, revision 1 (run T46)](runs/routed_small.png)
+![Routed chip, revision 2 (run T46)](runs/eco_routed_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, registers, SPI
 frame, jobs), `plan.rst` (units, memories, clocking, floorplan, power,
@@ -29,98 +29,85 @@ The design has two databases. Revision 1 is the frozen chip. Revision 2
 is the same routed chip with the second-peak search added by an
 engineering change (ECO, `doc/interface.rst` section 6).
 
-**Revision 1 (frozen).** The last full sign-off run is T45 (commit
-e837e31; `runs/r14_clock_pin_nets.rst`). It ended SIGNOFF OPEN with 27
-checks passed:
+**Release candidate.** Both databases were built by release run T46,
+`make signoff THREADS=8 ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8` from
+an empty build folder at commit b380508, and streamed and signed off by
+run T47, the same command at commit 79eef55 on T46's build folder
+(`runs/r15_release.rst`). Between the two commits only the GDS fill
+changed (`flow/gds_fill.toml`, Metal5), so T47 ran only the two GDS
+stages, the project's checks and both sign-offs again. The checkout lay
+beside the project's lock, and both sign-offs compared it.
 
-- Setup is met at +0.231 ns and hold at +0.060 ns.
-- The one open item is the `routing` item `top_layer`. It is a `tool:`
-  row in `signoff/pending`, and `make check-route` (item layers) stands
-  in for it.
-- The project's own checks (`check-route`, `clock-report`, `four-state`,
-  `scan-shift`, `current-density`) all pass.
+- **Revision 1 (frozen):** SIGNOFF OPEN in T47: 28 checks passed, `lock` and `drc` among them, and only the `routing` item `top_layer` open, a `tool:` row in `signoff/pending` for which `make check-route` (item layers) stands in. The project's checks (`check-route`, `clock-report`, `four-state`, `scan-shift`, `current-density`) pass.
+- **Revision 2 (ECO):** SIGNOFF OPEN in T47: 29 checks passed, `lock`, `frozen` (ports, pins, pin order and outline unchanged), `rtl`, `drc` and `goals` among them, and only the same tool row open. Sign-off counts 42 moved cells against its limit of 1,761 (3% of the frozen chip's 58,724 placed cells); the flow moved none and resized 80. The project's ECO checks (`eco-check-route`, `eco-clock-report`, `eco-four-state`, `eco-scan-shift`, `eco-current-density`) pass.
 
-T45 is `make signoff THREADS=8 ECO_THREADS=8 SIGNOFF_J=6
-SIGNOFF_ECO_J=8` on a build folder that held the stages of run T44 up to
-routing; the closure stage and all after it ran anew. T44 was the
-release run from an empty folder at commit caa0900. Its database
-differed from T43's from the clock tree stage on (one cell mirrored
-otherwise, cause not found), and its frozen sign-off failed `clocks`:
-two SPI register clock pins had 173 ps of slew at the typical corner,
-against 150, because the closure stage had buffered only the two other
-pins of their leaf net. The closure stage now buffers every register
-clock pin of such a net (commit e837e31), and T45 passes.
+T46's own sign-off of revision 2 failed only `drc`, on the Metal5
+coverage of the 800 um window over the ECO area (24.87% against 25%);
+the fill of commit 79eef55 gives that window 36.7% (trial on T46's
+databases). Run T48 then rebuilt the databases from an empty folder at 79eef55 and got run T45's frozen database, not T46's: the clock tree stage flips two symmetric clock buffers one way or the other (see What is open).
 
-`runs/t45_signoff.txt` holds T45's summary and `runs/signoff.csv` its
-figures. `doc/timing_frozen.rst` is the timing summary at every corner,
-generated from T45's sign-off output. The hand-off views (`make
-handoff`) were built from T45's database, and `make pinout` gave the
-committed `doc/pinout.rst` again.
+Release 1.0 is not yet named: it needs one `make signoff` from an empty
+build folder that signs off both databases, and T47 is not one. It is
+named once such a run at 79eef55 or later does so; T48 shows that it may
+build T45's frozen database rather than T46's.
 
-**Revision 2 (ECO) is not yet signed off in a release run.** The netlist
-patch is proven equal to the patched synthesis
-(`runs/r13_sat_patch.rst`): 4,098 cells, 611 of them registers. Run E8
-(4 threads, outside `make signoff`) signed it off OPEN with only the
-tool row. In T45 the ECO half ran in `make signoff` at 8 threads: setup
-+0.253 ns and hold +0.049 ns on the flow's extraction, no frozen cell
-moved, the project's ECO checks passed, and its sign-off failed `clocks`:
-three new second-peak registers on one 730 um leaf net had 153 to
-214 ps of clock slew at the typical corner. The ECO's sizing stage now
-buffers such pins as closure does (commit 11672bc).
-
-Run E9 took T45's ECO route database through the fixed sizing stage:
-28 clock pins got buffers and sign-off's `clocks` passed, but `slack`
-failed hold on 4 endpoints at the fast corner, the worst -0.078 ns into
-a new register's scan data input (`runs/e9_signoff.txt`). Hold repair
-after the clock pin buffers is open.
-
-No `make signoff` from an empty folder has yet signed off both
-databases, so release 1.0 is not yet named.
+`runs/t46_signoff.txt` and `runs/t47_signoff.txt` hold the sign-off
+summaries, `runs/signoff.csv` T47's figures, and `doc/timing_frozen.rst`
+and `doc/timing_eco.rst` the timing summaries at every corner, generated
+from T47's sign-off output. The hand-off views (`make handoff`) of both
+databases were built from T47's streams, and `make pinout` gave the
+committed `doc/pinout.rst` again for both.
 
 Runs are listed in `runs/index.rst`.
 
-| Target | Specification | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.35 ns uncertainty | 85 MHz (11.764 ns) | setup +0.231 ns (func, slow) | T45, e837e31 | met |
-| Hold, every corner | 0 ns | +0.060 ns worst (func and shift, fast) | T45, e837e31 | met |
-| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | met in both modes at every corner | T45, e837e31 | met |
-| Clock pin slew at typical | 150 ps | met | T45, e837e31 | met |
-| SRAM read path, clock lead | registered at the pins, lead 0.3 to 0.8 ns | met at every corner (`make clock-report`) | T45, e837e31 | met |
-| Scan shift at 25 MHz | 40% port budgets, 4 chains within 1% | `make scan-shift` passes, chains 1,797 to 1,798 | T45, e837e31 | met |
-| Cell count | 33,000 estimated; 42,361 at synthesis of the frozen RTL (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,689 in the routed database (1,077,452 um2) with scan, tree, repair, hold and tie cells | T45, e837e31 | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
-| Utilization | 52% at the start | 51.6% at synthesis, 54.6% placed (`make check-route`) | T45, e837e31 | met |
-| Cycles of one satellite-Doppler cell | at most 242,000 | 239,659 | T45, e837e31 | met |
-| Cycles of one lane hypothesis | at most 8,200 | 8,197 | T45, e837e31 | met |
-| Die | square, seal ring, QFN-56; at most 16,913,808 um2 | 4,112.64 um square (16,913,808 um2), 56 pads, seal ring and fill in the GDS | T45, e837e31 | met |
-| Routing | no overflow, clean | 0 overflow, 0 router markers, 0 antenna nets | T45, e837e31 | met |
-| Keep-out | a fifth of the core side, empty | 677.4 um square, empty (`make check-route`) | T45, e837e31 | met |
-| Static IR drop | 3% per rail | 1.21% worst (`ir` passes) | T45, e837e31 | met |
-| Power-grid current density | LEF DC limits | worst 0.545 of the limit, VDD Metal1 | T45, e837e31 | met |
-| Electrical | Liberty and SDC limits | met (19 of 19 items) | T45, e837e31 | met |
-| LVS | clean | 25 of 25 items | T45, e837e31 | met |
-| DRC | clean | met: 591 KLayout rules and density, the GDS equal to the database | T45, e837e31 | met |
-| Power | estimate | 113.4 mW on the load-phase workload (an estimate) | T45, e837e31 | recorded |
+Databases of run T46 (commit b380508), GDS and sign-off of run T47
+(commit 79eef55). Timing is sign-off's, on its own extraction, at 5% OCV
+and 0.35 ns uncertainty.
 
-The table is revision 1's, from run T45. Revision 2 has no database signed off in a release run, so its targets
-are not listed here; T45's ECO figures are in `runs/r14_clock_pin_nets.rst`.
+| Target | Specification | Revision 1 (frozen) | Revision 2 (ECO) | State |
+|---|---|---|---|---|
+| Core clock, slow corner | 85 MHz (11.764 ns) | setup +0.214 ns (func, slow) | setup +0.329 ns (func, slow) | met |
+| Hold, every corner | 0 ns | +0.049 ns worst (func and shift, fast) | +0.050 ns worst (fast) | met |
+| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | 1.26, 1.53, 0.99 ns (slow) | 1.26, 1.53, 1.03 ns (slow) | met |
+| Clock pin slew at typical | 150 ps | 105.7 ps worst, 7,193 pins | 105.7 ps worst, 7,791 pins | met |
+| SRAM read path, clock lead | registered at the pins, lead 0.3 to 0.8 ns | met at every corner (`make clock-report`) | met (`make eco-clock-report`) | met |
+| Scan shift at 25 MHz | 40% port budgets, 4 chains within 1% | `make scan-shift` passes, chains 1,797 to 1,798 | `make eco-scan-shift` passes, chains 1,945 to 1,948 | met |
+| Second peak | no cycle added to a cell; moved cells under 3% | -- | 239,659 cycles a cell with the search; 42 cells moved by sign-off's count (limit 1,761), 0 by the flow's | met |
+| Cell count | 33,000 estimated (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,724 placed (1,077,828 um2) with scan, tree, repair, hold and tie cells | 64,045 placed (1,166,832 um2) | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
+| Utilization | 52% at the start | 51.6% at synthesis, 54.6% placed | 52.2% at synthesis, 55.3% placed | met |
+| Cycles of one satellite-Doppler cell | at most 242,000 | 239,659 | 239,659 | met |
+| Cycles of one lane hypothesis | at most 8,200 | 8,197 | 8,197 | met |
+| Die | square, seal ring, QFN-56; at most 16,913,808 um2 | 4,112.64 um square, 56 pads, seal ring and fill in the GDS | the same; ports, pins, pin order and outline unchanged (`frozen`) | met |
+| Routing | no overflow, clean | 0 overflow, 0 router markers, 0 antenna nets | 0 router markers, 0 antenna nets | met |
+| Keep-out | a fifth of the core side, empty | 677.4 um square, empty | 677.4 um square, empty | met |
+| Static IR drop | 3% per rail | 1.21% worst | 1.21% worst | met |
+| Power-grid current density | LEF DC limits | worst 0.545 of the limit, VDD Metal1 | worst 0.546, VDD Metal1 | met |
+| Electrical | Liberty and SDC limits | 19 of 19 items | 19 of 19 items | met |
+| LVS | clean | 25 of 25 items | 25 of 25 items | met |
+| DRC | clean | 591 KLayout rules and density, 0 markers; the GDS equal to the database | the same, 0 markers | met |
+| Power | estimate | 113.4 mW on the load-phase workload (an estimate) | 113.8 mW (an estimate) | recorded |
 
 ## What is open
 
 - The `routing` item `top_layer` counts the signal pads' TopMetal2 bond
   pads as wires: a `tool:` row, with `make check-route` (item layers)
   standing in. Tried again with signoff 1.6d on the databases of runs
-  T42 to T45 and on the ECO databases of E4, E7, E8 and T45: it fails
-  the same way on each. The row in `signoff/pending` covers both
-  configurations.
-- Release 1.0: one `make signoff` from an empty folder that signs off
-  both databases, after the ECO's hold repair with its clock pin buffers
-  (run E9: -0.078 ns) is fixed. T44 was one at caa0900 and
-  failed `clocks` on the frozen half; the fixes are in, and T45
-  ran its stages from closure on only.
-- Repeatability: T44's clock tree stage mirrored one cell fewer than
-  T43's with the same inputs and threads, and its database differed from
-  there on. The cause was not found, so a rebuild may give another
-  database than the one signed off.
+  T42 to T47 and on the ECO databases of E4, E7, E8, T45, E10, T46 and
+  T47: it fails the same way on each. The row in `signoff/pending`
+  covers both configurations.
+- Release 1.0: one `make signoff` from an empty folder at 79eef55 (or
+  later) that signs off both databases. T46 was one at b380508; T47
+  redid only its GDS stages and sign-offs at 79eef55.
+- Repeatability: the clock tree stage's detailed placement mirrors
+  cells, and two symmetric `sg13g2_buf_16` clock buffers come out
+  flipped one way or the other with the same log. Rebuilds at 8 threads
+  have given three different frozen databases (T43's, T45's, T46's;
+  T48 rebuilt T45's), each of which signed off OPEN with only the tool
+  row. A rebuild may therefore give another database than the release's.
+- The ECO's `rtl` check failed on run E10's database while the machine
+  ran a release run beside it, after the command had read the RTL a
+  second way; on T46's and T47's ECO databases it passed. The reason
+  for the second reading was not read.
 - The cell count: tie cells for each tied SRAM pin, the tree's dummy
   loads and buffer chains listed by `make cell-audit` are still in.
 - Mutants: of the survivors of sign-off's draw, three change no output
@@ -130,8 +117,6 @@ are not listed here; T45's ECO figures are in `runs/r14_clock_pin_nets.rst`.
   `sparse` case, which the chip's bench has no time for.
 - The filler removal around the keep-out is written twice, in
   `flow/repair.tcl` and `flow/eco_route.tcl`.
-- Hand-off: the views of T45's frozen database were built by `make
-  handoff`; the ECO database's views were last built from E8's database.
 
 ## Tools
 
@@ -165,7 +150,7 @@ on it (`eco-check-route`, `eco-clock-report`, `eco-four-state`,
 `eco-scan-shift`), `signoff` on `signoff/antthrush_eco.toml` and
 `eco-current-density`. Once the frozen chip is streamed, its checks and
 sign-off run beside the ECO's build. It ends with the verdicts of both
-databases. Run T42 took 2 hours at `THREADS=8 SIGNOFF_J=8` without the
-ECO, 40 minutes of it in `signoff`; in run T43 the frozen half took
-2 hours 35 minutes, with its sign-off beside the ECO's build. It runs
-outside CI. `make cell-audit` counts the cells by class and stage and by unit.
+databases. In run T46 (`THREADS=8 ECO_THREADS=8 SIGNOFF_J=6
+SIGNOFF_ECO_J=8`) the frozen chip took 1 hour 36 minutes to its GDS, its
+checks and sign-off 67 minutes beside the ECO's build (about an hour),
+and the ECO's sign-off about an hour after that. It runs outside CI. `make cell-audit` counts the cells by class and stage and by unit.
