@@ -25,15 +25,15 @@ Most of the short paths came from three inputs that the tester drives
 the skew itself. Grouped by the cell that heads each register's clock
 path, the arrivals showed where it came from.
 
-==================================== ========= ==============================
-Registers (head of the clock path)   Count     Arrival at slow corner (ns)
-==================================== ========= ==============================
-core_clk pad, spine and banks        about 3,400  3.4 to 3.8
-core_clk pad, east area registers    about 620    4.0 to 4.5
-lane gates                           806          4.2 to 4.5
-round gate of the lanes              914          5.1 to 5.7
-capture gates and sample multiplexer 327          5.0 to 5.6
-==================================== ========= ==============================
+==================================== =========== ==============================
+Registers (head of the clock path)   Count       Arrival at slow corner (ns)
+==================================== =========== ==============================
+core_clk pad, spine and banks        about 3,400 3.4 to 3.8
+core_clk pad, east area registers    about 620   4.0 to 4.5
+lane gates                           806         4.2 to 4.5
+round gate of the lanes              914         5.1 to 5.7
+capture gates and sample multiplexer 327         5.0 to 5.6
+==================================== =========== ==============================
 
 Run T11 shortened the trunk spacing to 100 um and clustered the gates,
 and put delay chains behind the ``scan_en`` and ``rst_n`` pads. Hold repair
