@@ -78,6 +78,7 @@ T45 clock pins of a whole leaf net signoff +0.231    0.000     +0.060     0     
 T46 release run from empty         signoff +0.214    0.000     +0.049     0         42,361     0     739,573       b380508 [31]_
 T47 Metal5 fill, T46's databases   signoff +0.214    0.000     +0.049     0         42,361     0     739,573       79eef55 [32]_
 T48 rebuild from empty             final   +0.231    --        +0.060     0         42,361     --    739,573       79eef55 [33]_
+T49 release 1.0 from empty         signoff +0.195    0.000     +0.051     0         42,361     0     739,573       bc8364c [34]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -207,6 +208,11 @@ T48 rebuild from empty             final   +0.231    --        +0.060     0     
 .. [33] The ECO's final database built from an empty folder at 79eef55.
    Its frozen final DEF is T45's byte for byte (T45's figures shown), its
    ECO final DEF E10's; not signed off (runs/r15_release.rst).
+.. [34] make signoff from an empty build folder on a fresh machine, with
+   the checkout beside the lock (runs/t49_signoff.txt,
+   runs/r16_release_1_0.rst): release 1.0. Both halves SIGNOFF OPEN with
+   only the tool row open. ECO: setup +0.450 ns,
+   hold +0.044 ns, 31 cells moved by sign-off's count against 1,761.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.
@@ -228,3 +234,4 @@ The records below give the cause and the fix of each decision.
 - `r13_sat_patch.rst`: the ECO netlist patch proven by SAT sweeping, the ECO on it and the release run T43 (E7, E8, T43).
 - `r14_clock_pin_nets.rst`: the release run T44, clock pins of partly buffered leaf nets in closure and in the ECO's sizing stage and its own clock pin stage (T44, T45, E9, E10).
 - `r15_release.rst`: the release runs T46 and T47, and the Metal5 fill.
+- `r16_release_1_0.rst`: the release run T49, release 1.0.

@@ -8,8 +8,8 @@ time-domain lanes, each testing one ionospheric delay hypothesis. A host
 MCU drives it over an SPI target. The core runs at 85 MHz with 11 kit
 SRAMs inside a 56-pad ring.
 
-![Routed chip, revision 1 (run T46)](runs/routed_small.png)
-![Routed chip, revision 2 (run T46)](runs/eco_routed_small.png)
+![Routed chip, revision 1 (run T49)](runs/routed_small.png)
+![Routed chip, revision 2 (run T49)](runs/eco_routed_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, registers, SPI
 frame, jobs), `plan.rst` (units, memories, clocking, floorplan, power,
@@ -29,51 +29,40 @@ The design has two databases. Revision 1 is the frozen chip. Revision 2
 is the same routed chip with the second-peak search added by an
 engineering change (ECO, `doc/interface.rst` section 6).
 
-**Release candidate.** Both databases were built by release run T46,
-`make signoff THREADS=8 ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8` from
-an empty build folder at commit b380508, and streamed and signed off by
-run T47, the same command at commit 79eef55 on T46's build folder
-(`runs/r15_release.rst`). Between the two commits only the GDS fill
-changed (`flow/gds_fill.toml`, Metal5), so T47 ran only the two GDS
-stages, the project's checks and both sign-offs again. The checkout lay
-beside the project's lock, and both sign-offs compared it.
+**Release 1.0** is commit bc8364c. Both databases were built and signed
+off by release run T49, `make signoff THREADS=8 ECO_THREADS=8
+SIGNOFF_J=6 SIGNOFF_ECO_J=8` from an empty build folder at that commit,
+in a fresh checkout beside the project's lock, so both sign-offs
+compared it (`runs/r16_release_1_0.rst`). It took 4 hours 6 minutes.
 
-- **Revision 1 (frozen):** SIGNOFF OPEN in T47: 28 checks passed, `lock` and `drc` among them, and only the `routing` item `top_layer` open, a `tool:` row in `signoff/pending` for which `make check-route` (item layers) stands in. The project's checks (`check-route`, `clock-report`, `four-state`, `scan-shift`, `current-density`) pass.
-- **Revision 2 (ECO):** SIGNOFF OPEN in T47: 29 checks passed, `lock`, `frozen` (ports, pins, pin order and outline unchanged), `rtl`, `drc` and `goals` among them, and only the same tool row open. Sign-off counts 42 moved cells against its limit of 1,761 (3% of the frozen chip's 58,724 placed cells); the flow moved none and resized 80. The project's ECO checks (`eco-check-route`, `eco-clock-report`, `eco-four-state`, `eco-scan-shift`, `eco-current-density`) pass.
+- **Revision 1 (frozen):** SIGNOFF OPEN in T49: 28 checks passed, `lock`, `drc` and `lvs` among them, and only the `routing` item `top_layer` open, a `tool:` row in `signoff/pending` for which `make check-route` (item layers) stands in. The project's checks (`check-route`, `clock-report`, `four-state`, `scan-shift`, `current-density`) pass.
+- **Revision 2 (ECO):** SIGNOFF OPEN in T49: 29 checks passed, `lock`, `frozen` (ports, pins, pin order and outline unchanged), `rtl`, `drc`, `lvs` and `goals` among them, and only the same tool row open. Sign-off counts 31 moved cells against its limit of 1,761 (3% of the frozen chip's 58,724 placed cells), all of them cells that the ECO resized and legalised anew; the flow moved no other cell. The project's ECO checks (`eco-check-route`, `eco-clock-report`, `eco-four-state`, `eco-scan-shift`, `eco-current-density`) pass.
 
-T46's own sign-off of revision 2 failed only `drc`, on the Metal5
-coverage of the 800 um window over the ECO area (24.87% against 25%);
-the fill of commit 79eef55 gives that window 36.7% (trial on T46's
-databases). Run T48 then rebuilt the databases from an empty folder at 79eef55 and got run T45's frozen database, not T46's: the clock tree stage flips two symmetric clock buffers one way or the other (see What is open).
-
-Release 1.0 is not yet named: it needs one `make signoff` from an empty
-build folder that signs off both databases, and T47 is not one. It is
-named once such a run at 79eef55 or later does so; T48 shows that it may
-build T45's frozen database rather than T46's.
-
-`runs/t46_signoff.txt` and `runs/t47_signoff.txt` hold the sign-off
-summaries, `runs/signoff.csv` T47's figures, and `doc/timing_frozen.rst`
-and `doc/timing_eco.rst` the timing summaries at every corner, generated
-from T47's sign-off output. The hand-off views (`make handoff`) of both
-databases were built from T47's streams, and `make pinout` gave the
-committed `doc/pinout.rst` again for both.
+`runs/t49_signoff.txt` holds the sign-off summaries, `runs/signoff.csv`
+T49's figures, and `doc/timing_frozen.rst` and `doc/timing_eco.rst` the
+timing summaries at every corner with the worst paths, generated from
+T49's sign-off output. The hand-off views (`make handoff`) of both
+databases were built from T49's streams, and `make pinout` gave the
+committed `doc/pinout.rst` again for both. The earlier release runs
+T46 and T47 (`runs/r15_release.rst`) built and signed off another
+database of the same flow; a rebuild from an empty folder can give
+another database again (see What is open).
 
 Runs are listed in `runs/index.rst`.
 
-Databases of run T46 (commit b380508), GDS and sign-off of run T47
-(commit 79eef55). Timing is sign-off's, on its own extraction, at 5% OCV
-and 0.35 ns uncertainty.
+Databases, GDS and sign-off of run T49 (commit bc8364c). Timing is
+sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
 
 | Target | Specification | Revision 1 (frozen) | Revision 2 (ECO) | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 85 MHz (11.764 ns) | setup +0.214 ns (func, slow) | setup +0.329 ns (func, slow) | met |
-| Hold, every corner | 0 ns | +0.049 ns worst (func and shift, fast) | +0.050 ns worst (fast) | met |
-| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | 1.26, 1.53, 0.99 ns (slow) | 1.26, 1.53, 1.03 ns (slow) | met |
-| Clock pin slew at typical | 150 ps | 105.7 ps worst, 7,193 pins | 105.7 ps worst, 7,791 pins | met |
+| Core clock, slow corner | 85 MHz (11.764 ns) | setup +0.195 ns (func, slow) | setup +0.450 ns (func, slow) | met |
+| Hold, every corner | 0 ns | +0.051 ns worst (shift, fast) | +0.044 ns worst (func and shift, fast) | met |
+| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | 1.24, 1.56, 0.97 ns (slow) | 1.23, 1.56, 0.98 ns (slow) | met |
+| Clock pin slew at typical | 150 ps | 114.0 ps worst, 7,193 pins | 106.7 ps worst, 7,791 pins | met |
 | SRAM read path, clock lead | registered at the pins, lead 0.3 to 0.8 ns | met at every corner (`make clock-report`) | met (`make eco-clock-report`) | met |
 | Scan shift at 25 MHz | 40% port budgets, 4 chains within 1% | `make scan-shift` passes, chains 1,797 to 1,798 | `make eco-scan-shift` passes, chains 1,945 to 1,948 | met |
-| Second peak | no cycle added to a cell; moved cells under 3% | -- | 239,659 cycles a cell with the search; 42 cells moved by sign-off's count (limit 1,761), 0 by the flow's | met |
-| Cell count | 33,000 estimated (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,724 placed (1,077,828 um2) with scan, tree, repair, hold and tie cells | 64,045 placed (1,166,832 um2) | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
+| Second peak | no cycle added to a cell; moved cells under 3% | -- | 239,659 cycles a cell with the search; 31 cells moved by sign-off's count (limit 1,761), all of them resized | met |
+| Cell count | 33,000 estimated (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,724 placed (1,077,443 um2) with scan, tree, repair, hold and tie cells | 63,987 placed (1,165,739 um2) | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
 | Utilization | 52% at the start | 51.6% at synthesis, 54.6% placed | 52.2% at synthesis, 55.3% placed | met |
 | Cycles of one satellite-Doppler cell | at most 242,000 | 239,659 | 239,659 | met |
 | Cycles of one lane hypothesis | at most 8,200 | 8,197 | 8,197 | met |
@@ -92,22 +81,23 @@ and 0.35 ns uncertainty.
 - The `routing` item `top_layer` counts the signal pads' TopMetal2 bond
   pads as wires: a `tool:` row, with `make check-route` (item layers)
   standing in. Tried again with signoff 1.6d on the databases of runs
-  T42 to T47 and on the ECO databases of E4, E7, E8, T45, E10, T46 and
-  T47: it fails the same way on each. The row in `signoff/pending`
-  covers both configurations.
-- Release 1.0: one `make signoff` from an empty folder at 79eef55 (or
-  later) that signs off both databases. T46 was one at b380508; T47
-  redid only its GDS stages and sign-offs at 79eef55.
+  T42 to T47 and T49 and on the ECO databases of E4, E7, E8, T45, E10,
+  T46, T47 and T49: it fails the same way on each. The row in
+  `signoff/pending` covers both configurations. Nothing else is open in
+  either sign-off of release 1.0.
 - Repeatability: the clock tree stage's detailed placement mirrors
-  cells, and two symmetric `sg13g2_buf_16` clock buffers come out
-  flipped one way or the other with the same log. Rebuilds at 8 threads
-  have given three different frozen databases (T43's, T45's, T46's;
-  T48 rebuilt T45's), each of which signed off OPEN with only the tool
-  row. A rebuild may therefore give another database than the release's.
+  cells, and the branch it takes is not fixed (23,139 or 23,140 cells
+  mirrored, and two symmetric `sg13g2_buf_16` clock buffers flipped one
+  way or the other, with otherwise equal logs). Three runs from an
+  empty folder with the same frozen flow at 8 threads (T46, T48, T49)
+  gave three different frozen databases; T48's is T45's, and T45's,
+  T46's and T49's each signed off OPEN with only the tool row. A
+  rebuild may therefore give another database than release 1.0's, which
+  would need its own sign-off.
 - The ECO's `rtl` check failed on run E10's database while the machine
   ran a release run beside it, after the command had read the RTL a
-  second way; on T46's and T47's ECO databases it passed. The reason
-  for the second reading was not read.
+  second way; on the ECO databases of T46, T47 and T49 it passed. The
+  reason for the second reading was not read.
 - The cell count: tie cells for each tied SRAM pin, the tree's dummy
   loads and buffer chains listed by `make cell-audit` are still in.
 - Mutants: of the survivors of sign-off's draw, three change no output
@@ -150,7 +140,8 @@ on it (`eco-check-route`, `eco-clock-report`, `eco-four-state`,
 `eco-scan-shift`), `signoff` on `signoff/antthrush_eco.toml` and
 `eco-current-density`. Once the frozen chip is streamed, its checks and
 sign-off run beside the ECO's build. It ends with the verdicts of both
-databases. In run T46 (`THREADS=8 ECO_THREADS=8 SIGNOFF_J=6
-SIGNOFF_ECO_J=8`) the frozen chip took 1 hour 36 minutes to its GDS, its
-checks and sign-off 67 minutes beside the ECO's build (about an hour),
-and the ECO's sign-off about an hour after that. It runs outside CI. `make cell-audit` counts the cells by class and stage and by unit.
+databases. In run T49 (`THREADS=8 ECO_THREADS=8 SIGNOFF_J=6
+SIGNOFF_ECO_J=8`) the frozen chip took 1 hour 32 minutes to its GDS, its
+checks and sign-off 75 minutes beside the ECO's build (74 minutes), and
+the ECO's checks and sign-off 78 minutes after that: 4 hours 6 minutes
+in all. It runs outside CI. `make cell-audit` counts the cells by class and stage and by unit.
