@@ -145,3 +145,11 @@ and T49's each signed off OPEN with only the tool row (T45's with the
 Metal5 fill of its time). The release is the database that T49 built; a rebuild may give
 another, which would need its own sign-off. Making the clock tree
 stage's placement choose the same way on every run is open.
+
+One probe was made after the run: ``optimize_mirroring`` run again on
+T49's clock tree database, in four OpenROAD processes at one thread
+each, mirrored 3,067 more cells in each and gave the same orientation
+of every instance in all four. The command is therefore not random on
+a fixed input, and a second call is not idempotent; the branch point
+lies earlier in the stage or in what it gives the mirroring, and was
+not found.
