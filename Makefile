@@ -81,6 +81,7 @@ $(B)/synth.v: $(B)/synth.key
 	    || { rm -f $(B)/synth.v; tail -20 $(B)/logs/synth.log; exit 1; }
 	@python3 scripts/synth_figures.py $(B)/synth.stat.json $(B)/synth.figures $(SLOW_LIBS) \
 	    || { rm -f $(B)/synth.v; exit 1; }
+	@printf '%-28s %s\n' netlist_digest $$(md5sum < $(B)/synth.v | cut -c1-32) >> $(B)/synth.figures
 
 synth: $(B)/synth.v
 
@@ -441,6 +442,7 @@ eco-netlist: $(ECO)/synth.v
 # Cell count and area of the patched netlist, for the floorplan check
 $(ECO)/synth.figures: $(ECO)/synth.v scripts/synth_figures.py
 	@python3 scripts/synth_figures.py $(ECO)/synth.stat.json $@ $(SLOW_LIBS) > /dev/null
+	@printf '%-28s %s\n' netlist_digest $$(md5sum < $(ECO)/synth.v | cut -c1-32) >> $@
 
 # The frozen chip, its parasitics and its chains as the ECO's start
 $(ECO)/frozen.odb: $(B)/final.timing

@@ -68,6 +68,48 @@ proc load_checkpoint {stage} {
 proc save_checkpoint {stage} {
     global build_dir
     write_db $build_dir/$stage.odb
+    record $stage def_digest [def_digest $stage]
+}
+
+# MD5 digest of the database written as DEF, so that two builds can be
+# compared stage by stage from their figures alone. The DEF holds no date,
+# path or tool version, only the design, so equal digests mean equal
+# placement, orientation, wiring and connectivity in equal order.
+proc def_digest {stage} {
+    global build_dir
+    set path [file join $build_dir $stage.digest.def]
+    write_def $path
+    set digest [file_md5 $path]
+    file delete $path
+    return $digest
+}
+
+proc file_md5 {path} {
+    if {[catch {exec md5sum $path} output]} {
+        fail "md5sum of $path: $output"
+    }
+    return [lindex $output 0]
+}
+
+# With FLOW_STEP_DIGESTS=1 in the environment, a stage writes the digest of
+# its database after each marked command to STAGE.steps, one line a step:
+# two runs on an equal input then show the first command whose output
+# differs. Without it, nothing is written and the stage is unchanged.
+proc step_digest {stage step} {
+    global build_dir
+    if {![info exists ::env(FLOW_STEP_DIGESTS)] || $::env(FLOW_STEP_DIGESTS) ne "1"} {
+        return
+    }
+    if {![info exists ::step_digest_count]} {
+        set ::step_digest_count 0
+        file delete [file join $build_dir $stage.steps]
+    }
+    incr ::step_digest_count
+    set digest [def_digest $stage]
+    set handle [open [file join $build_dir $stage.steps] a]
+    puts $handle [format "%02d %-36s %s" $::step_digest_count $step $digest]
+    close $handle
+    puts [format "STEP %02d %-36s %s" $::step_digest_count $step $digest]
 }
 
 # Stop the stage with a message that make shows
@@ -83,6 +125,28 @@ proc record {stage name value} {
     puts $handle [format "%-28s %s" $name $value]
     close $handle
     puts [format "FIGURE %-28s %s" $name $value]
+}
+
+# Fillers that the rows along the keep-out put into it, since its site-grid
+# edge lies inside the exact fifth of the core side: removed after each
+# filler placement of a routed stage, and counted in the stage's figures
+proc remove_keepout_fillers {stage} {
+    global keepout_fraction
+    lassign [core_box] core_x0 core_y0 core_x1 core_y1
+    set keepout_x0 [expr {$core_x1 - $keepout_fraction * ($core_x1 - $core_x0)}]
+    set keepout_y0 [expr {$core_y1 - $keepout_fraction * ($core_y1 - $core_y0)}]
+    set fillers_out 0
+    foreach inst [[block] getInsts] {
+        if {![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[microns [$box xMax]] > $keepout_x0 && [microns [$box yMax]] > $keepout_y0} {
+            odb::dbInst_destroy $inst
+            incr fillers_out
+        }
+    }
+    record $stage keepout_fillers_removed $fillers_out
 }
 
 proc block {} {

@@ -40,16 +40,19 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -distance_between_buffers $cts_buffer_distance \
     -apply_ndr none -repair_clock_nets
 connect_supplies
+step_digest cts clock_tree_synthesis
 
 set_propagated_clock [all_clocks]
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
+step_digest cts detailed_placement_1
 
 # ===========================================================================
 # Insertion delay
 # ===========================================================================
 
 source $::env(FLOW_DIR)/clock_balance.tcl
+step_digest cts clock_balance
 
 # The tree builder hangs the falling-edge multiplexer and its inverter on
 # leaves of the SPI tree, so that the falling-edge registers sit a whole
@@ -234,6 +237,7 @@ for {set round 0} {$round < $spi_rise_delay_max} {incr round} {
     estimate_parasitics -placement
 }
 record cts spi_rise_delay_cells $spi_rise_cells
+step_digest cts spi_rise_delay
 
 # ===========================================================================
 # SPI tree in shift
@@ -396,6 +400,7 @@ for {set stage 0} {$stage < $frame_reset_delay_cells} {incr stage} {
 connect_supplies
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
+step_digest cts frame_reset_delay
 
 # ===========================================================================
 # SRAM clock taps
@@ -420,6 +425,7 @@ foreach {name lead} [sram_clock_leads] {
     puts [format "SRAM %s clock leads its read registers by %.3f ns" $name $lead]
 }
 record cts sram_clock_delay_cells $added
+step_digest cts sram_clock_taps
 
 # ===========================================================================
 # Timing repair
@@ -430,17 +436,22 @@ record cts sram_clock_delay_cells $added
 # driver whose loads are all untouchable.
 set_dont_touch [get_cells $fixed_delay_cells]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+step_digest cts repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_gate_cloning
+step_digest cts repair_timing_setup
 unset_dont_touch [get_cells $fixed_delay_cells]
 
 # Delay cells serve hold only, so they are freed for this step alone
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+step_digest cts repair_timing_hold
 set_dont_use $hold_cells
 
 connect_supplies
 detailed_placement -max_displacement $legalize_displacement
+step_digest cts detailed_placement_2
 optimize_mirroring
+step_digest cts optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -22,6 +22,7 @@ write_db $build_dir/final/antthrush.odb
 write_def $build_dir/final/antthrush.def
 write_verilog -remove_cells [concat $filler_cells [list $antenna_diode]] $build_dir/final/antthrush.v
 write_verilog -include_pwr_gnd -remove_cells $filler_cells $build_dir/final/antthrush_pg.v
+record eco_final netlist_digest [file_md5 $build_dir/final/antthrush.v]
 save_checkpoint eco_final
 
 # ===========================================================================

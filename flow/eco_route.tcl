@@ -28,21 +28,7 @@ antenna_rounds eco_route $build_dir/eco_route.drc.rpt
 
 # Fillers that the rows along the keep-out put into it, as in the closure
 # stage
-lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set keepout_x0 [expr {$core_x1 - $keepout_fraction * ($core_x1 - $core_x0)}]
-set keepout_y0 [expr {$core_y1 - $keepout_fraction * ($core_y1 - $core_y0)}]
-set fillers_out 0
-foreach inst [[block] getInsts] {
-    if {![string match sg13g2_fill* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[microns [$box xMax]] > $keepout_x0 && [microns [$box yMax]] > $keepout_y0} {
-        odb::dbInst_destroy $inst
-        incr fillers_out
-    }
-}
-record eco_route keepout_fillers_removed $fillers_out
+remove_keepout_fillers eco_route
 connect_supplies
 
 save_checkpoint eco_route

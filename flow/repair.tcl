@@ -49,7 +49,6 @@ proc unchanged_insts {held} {
 # rerouted nets, the antenna figures and the markers for the stage.
 proc route_repairs {stage pins_before held} {
     global legalize_displacement filler_cells route_end_iteration build_dir
-    global keepout_fraction
     set locked [unchanged_insts $held]
     foreach inst $locked {
         $inst setPlacementStatus LOCKED
@@ -92,22 +91,6 @@ proc route_repairs {stage pins_before held} {
     # routing stage follow
     antenna_rounds $stage $build_dir/$stage.drc.rpt
 
-    # Fillers that the rows along the keep-out put into it, since its
-    # site-grid edge lies inside the exact fifth of the core side
-    lassign [core_box] core_x0 core_y0 core_x1 core_y1
-    set keepout_x0 [expr {$core_x1 - $keepout_fraction * ($core_x1 - $core_x0)}]
-    set keepout_y0 [expr {$core_y1 - $keepout_fraction * ($core_y1 - $core_y0)}]
-    set fillers_out 0
-    foreach inst [[block] getInsts] {
-        if {![string match sg13g2_fill* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[microns [$box xMax]] > $keepout_x0 && [microns [$box yMax]] > $keepout_y0} {
-            odb::dbInst_destroy $inst
-            incr fillers_out
-        }
-    }
-    record $stage keepout_fillers_removed $fillers_out
+    remove_keepout_fillers $stage
     connect_supplies
 }
