@@ -149,6 +149,111 @@ proc remove_keepout_fillers {stage} {
     record $stage keepout_fillers_removed $fillers_out
 }
 
+# Mirroring of cells about their vertical axis where that shortens the
+# half-perimeter wire length, in a fixed order. The tool's optimize_mirroring
+# makes the same greedy choice (a cell stays mirrored unless the summed
+# bounding boxes of its nets grow), but takes the nets in the order of a
+# hash map keyed by their addresses in memory before it sorts them by
+# length, so that nets of equal length, and the cells on their boxes' edges,
+# come in another order from one process to the next. Here the nets are
+# sorted by length with ties kept in the database's order (Tcl's lsort is
+# a stable merge sort), so that equal databases give equal results. Nets
+# of supplies, special nets and nets of more than 100 cell pins are left
+# out, as by the tool, and nets without cell pins, which no mirroring
+# changes. Returns the number of cells mirrored, and records it with the
+# wire length of the judged nets before and after.
+proc mirror_cells {stage} {
+    set boxes [dict create]
+    set order {}
+    foreach net [[block] getNets] {
+        set pins [llength [$net getITerms]]
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || $pins == 0 || $pins > 100} {
+            continue
+        }
+        set rect [$net getTermBBox]
+        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        dict set boxes $net $box
+        lappend order [list $net [mirror_box_length $box]]
+    }
+    set before [mirror_total_length $boxes]
+
+    # Candidates: movable core cells with a pin on the edge of a net's box,
+    # longest nets first
+    set candidates {}
+    set seen [dict create]
+    foreach entry [lsort -integer -decreasing -index 1 $order] {
+        set net [lindex $entry 0]
+        lassign [dict get $boxes $net] x0 y0 x1 y1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $seen $inst] || ![$inst isCore] || [$inst isFixed]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {$found && ($x == $x0 || $x == $x1 || $y == $y0 || $y == $y1)} {
+                dict set seen $inst 1
+                lappend candidates $inst
+            }
+        }
+    }
+
+    array set flipped {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270}
+    set mirrored 0
+    foreach inst $candidates {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $boxes $net]} {
+                lappend nets $net
+            }
+        }
+        set length_before 0
+        set saved [dict create]
+        foreach net $nets {
+            set box [dict get $boxes $net]
+            incr length_before [mirror_box_length $box]
+            dict set saved $net $box
+        }
+        set orient [$inst getOrient]
+        $inst setLocationOrient $flipped($orient)
+        set length_after 0
+        foreach net $nets {
+            set rect [$net getTermBBox]
+            set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            dict set boxes $net $box
+        }
+        foreach net $nets {
+            incr length_after [mirror_box_length [dict get $boxes $net]]
+        }
+        if {$length_after > $length_before} {
+            $inst setLocationOrient $orient
+            dict for {net box} $saved {
+                dict set boxes $net $box
+            }
+        } else {
+            incr mirrored
+        }
+    }
+    set after [mirror_total_length $boxes]
+    record $stage mirrored_cells $mirrored
+    record $stage mirror_hpwl_before_um [format %.1f [microns $before]]
+    record $stage mirror_hpwl_after_um [format %.1f [microns $after]]
+    return $mirrored
+}
+
+proc mirror_box_length {box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {$x1 - $x0 + $y1 - $y0}]
+}
+
+proc mirror_total_length {boxes} {
+    set total 0
+    dict for {net box} $boxes {
+        incr total [mirror_box_length $box]
+    }
+    return $total
+}
+
 proc block {} {
     return [ord::get_db_block]
 }

@@ -450,8 +450,8 @@ set_dont_use $hold_cells
 connect_supplies
 detailed_placement -max_displacement $legalize_displacement
 step_digest cts detailed_placement_2
-optimize_mirroring
-step_digest cts optimize_mirroring
+mirror_cells cts
+step_digest cts mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -21,7 +21,7 @@ connect_supplies
 # -4.7 ns, TNS -686 ns to -248 ns on one placement).
 detailed_placement -max_displacement $legalize_displacement
 improve_placement
-optimize_mirroring
+mirror_cells place
 check_placement -verbose
 
 estimate_parasitics -placement
