@@ -6,8 +6,12 @@ include  = "signoff/antthrush.limits.toml"
 design   = "design.json"
 
 # A 4.1 mm die with 58,000 cells and 11 SRAMs: every tool's time-out is
-# taken four times
-patience = 4
+# taken twelve times. At four times, with a build beside it, the rtl
+# check's proof on the routed netlist gave way after 37 to 45 minutes to
+# a reading of the RTL that synthesis had optimised, whose merged and
+# narrowed registers have no partner in the netlist, and failed
+# (runs/r18_rtl_check.rst).
+patience = 12
 
 # The flow's build folder, which make's BUILD_DIR may move
 [vars]
