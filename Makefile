@@ -35,6 +35,8 @@ help:
 	@echo "                    the project's own checks of the routed chip, one at a time"
 	@echo "make congestion     global routing estimate of the placed design"
 	@echo "make cell-audit     cells and area by class and stage, and by unit"
+	@echo "make digests        the digest of each stage's database and netlist in the build folder"
+	@echo "make check-digests  those digests against DIGESTS (default: release 1.0.1's list)"
 	@echo "make eco            second-peak ECO on the frozen database (draft, see README)"
 	@echo "make eco-check-route"
 	@echo "                    checks of the routed ECO database, and its floorplan against the frozen one"
@@ -404,13 +406,36 @@ check-eco-proof:
 	    || { echo "CHECK FAIL eco_netlist.py proved nothing by SAT sweeping"; exit 1; }
 	@echo "CHECK PASS eco_netlist.py refuses the unequal comparator and proves the equal carry"
 
+# Stage digests of the build folder (def_digest and netlist_digest of each
+# stage's figures), and their comparison with a committed list, such as
+# release 1.0.1's: make check-digests DIGESTS=runs/release_1_0_1.digests
+DIGESTS ?= runs/release_1_0_1.digests
+.PHONY: digests check-digests check-digests-cases
+digests:
+	@python3 scripts/digests.py $(B)
+
+check-digests:
+	@python3 scripts/digests.py $(B) --check $(DIGESTS)
+
+# The digest comparison on its cases: an equal list passes, a changed
+# digest and a stage without a digest or without figures fail
+DIGEST_CASE := tests/cases/digests
+check-digests-cases:
+	@python3 scripts/digests.py $(DIGEST_CASE)/build --check $(DIGEST_CASE)/equal.digests > /dev/null \
+	    || { echo "CHECK FAIL digests.py refuses the equal list"; exit 1; }
+	@for list in differs missing; do \
+	    if python3 scripts/digests.py $(DIGEST_CASE)/build --check $(DIGEST_CASE)/$$list.digests > /dev/null 2>&1; then \
+	        echo "CHECK FAIL digests.py passes $(DIGEST_CASE)/$$list.digests"; exit 1; fi; \
+	done
+	@echo "CHECK PASS digests.py passes the equal list and fails a changed and a missing digest"
+
 # The spectrum unit test on its cases, and its sparse case seen to fail on
 # the narrowest-width mutant of the block exponent logic
 unit:
 	tests/unit/spectrum/run.sh $(SIGNOFF_OUT)/unit/spectrum
 	tests/unit/spectrum/mutant.sh $(SIGNOFF_OUT)/unit/spectrum_mutant
 
-ci-function: model check-cases check-timing-summary check-eco-proof bench mutants unit
+ci-function: model check-cases check-timing-summary check-eco-proof check-digests-cases bench mutants unit
 
 ci-layout: place check-place early
 
