@@ -282,18 +282,18 @@ cell-audit: $(B)/final.odb
 # checks, then the ECO database on it. Once the frozen chip is streamed,
 # its checks and sign-off run beside the ECO's build, which reads only
 # the frozen final database; the ECO's sign-off follows both, so that
-# the two --record runs never write runs/signoff.csv together. The ECO's
-# build runs at the lowest scheduling priority (nice 19), so that the
-# sign-off's tools, whose time-outs count wall-clock time, take the
-# processors first; priority changes no result of the build. Every step
-# runs even when an earlier one fails, and the verdict of each is
-# printed at the end.
+# the two --record runs never write runs/signoff.csv together. The timing
+# of the final database, which both sides need, is made before they part:
+# made by both at once, one side read the other's half-written corner
+# SPEF (run T52), which each reading process now also writes under a name
+# of its own. Every step runs even when an earlier one fails, and the
+# verdict of each is printed at the end.
 .PHONY: signoff signoff-frozen signoff-eco
 signoff:
-	@$(MAKE) --no-print-directory gds
+	@$(MAKE) --no-print-directory gds final
 	@mkdir -p $(SIGNOFF_OUT)
 	@$(MAKE) --no-print-directory signoff-frozen > $(SIGNOFF_OUT)/frozen.log 2>&1 & frozen=$$!; \
-	if nice -n 19 $(MAKE) --no-print-directory eco; then eco=PASS; else eco=FAIL; fi; \
+	if $(MAKE) --no-print-directory eco; then eco=PASS; else eco=FAIL; fi; \
 	wait $$frozen; status=$$?; \
 	cat $(SIGNOFF_OUT)/frozen.log; \
 	if [ $$eco = PASS ]; then $(MAKE) --no-print-directory signoff-eco || status=1; \

@@ -508,7 +508,9 @@ proc read_corner_spef {path {only ""}} {
         if {$scaled eq $text && $rc_spread($corner) != 1.0} {
             fail "$path: no '*C_UNIT 1 PF' line in its header"
         }
-        set copy [file rootname $path].$corner.spef
+        # A copy of the process's own, since several runs may read one SPEF
+        # at once (make signoff: the frozen checks and the ECO's build)
+        set copy [file rootname $path].$corner.[pid].spef
         set out [open $copy w]
         puts -nonewline $out $scaled
         close $out
@@ -517,6 +519,7 @@ proc read_corner_spef {path {only ""}} {
         } else {
             read_spef $copy
         }
+        file delete $copy
     }
 }
 
