@@ -235,3 +235,5 @@ The records below give the cause and the fix of each decision.
 - `r14_clock_pin_nets.rst`: the release run T44, clock pins of partly buffered leaf nets in closure and in the ECO's sizing stage and its own clock pin stage (T44, T45, E9, E10).
 - `r15_release.rst`: the release runs T46 and T47, and the Metal5 fill.
 - `r16_release_1_0.rst`: the release run T49, release 1.0.
+- `r17_reproducible_builds.rst`: stage digests, the mirroring tie-break that made builds from empty differ, and its fix (T50 to T55).
+- `r18_rtl_check.rst`: the rtl check's readings and its verdict under load (T50, T52).
