@@ -200,4 +200,38 @@ the same each time (``586e18df...``) and equal to the flow's own. Its
 working files differ only in the comment that ABC writes into an AIGER
 file (the time and the file's path).
 
-To be completed from runs T54 and T55.
+Release 1.0.1
+-------------
+
+Runs T54 (``make signoff THREADS=8 ECO_THREADS=8 SIGNOFF_J=6
+SIGNOFF_ECO_J=8``, the release run) and T55 (``make eco THREADS=8
+ECO_THREADS=8``) were built from empty folders in two fresh checkouts at
+commit 7a94dbe, side by side. They gave the same digest at every stage,
+frozen and ECO, 23 digests in all, which ``runs/release_1_0_1.digests``
+lists; the frozen ones are T52's and T53's above, and the ECO's patch
+and route equal T53's. ``make check-digests`` on each build folder
+passes that list. T55's ECO netlist digest was written by ``make
+eco-check-route``, since ``make eco`` alone does not write the ECO's
+netlist figures.
+
+==================== ================ ==================================
+Stage                Digest           T54 and T55
+==================== ================ ==================================
+eco/synth            netlist_digest   ``3d79aa678188b54c44d78d9f8e574ec3``
+eco/eco_patch        def_digest       ``20c56e2a534c41df3a0ecd483c84c65f``
+eco/eco_route        def_digest       ``44f4c3adbc954dc4339a83dfe5b7ff7d``
+eco/eco_clock_pins   def_digest       ``50fa1c711ccd34c5fb433608cfb36f48``
+eco/eco_sizing       def_digest       ``3da4aa83ed4b14ee5c1d7f6d1e1e5396``
+eco/eco_final        netlist_digest   ``96cb958daebe77fd92d8137b2637bc8e``
+eco/eco_final        def_digest       ``3da4aa83ed4b14ee5c1d7f6d1e1e5396``
+==================== ================ ==================================
+
+Four builds from empty at the fixed flow (T52 to T55, at two commits, of
+which the later also names the corner SPEF copies of
+``read_corner_spef`` by process) thus gave one frozen database, and two
+of them one ECO database. The GDS files are not digested by the flow.
+
+Not tried: a build at another thread count. The digests hold for
+``THREADS=8`` and ``ECO_THREADS=8``; the clock tree stage gave equal
+results at 1 and 8 threads, but the other stages were not compared
+across thread counts.
