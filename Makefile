@@ -421,10 +421,10 @@ check-digests:
 # digest and a stage without a digest or without figures fail
 DIGEST_CASE := tests/cases/digests
 check-digests-cases:
-	@python3 scripts/digests.py $(DIGEST_CASE)/build --check $(DIGEST_CASE)/equal.digests > /dev/null \
+	@python3 scripts/digests.py $(DIGEST_CASE)/stages --check $(DIGEST_CASE)/equal.digests > /dev/null \
 	    || { echo "CHECK FAIL digests.py refuses the equal list"; exit 1; }
 	@for list in differs missing; do \
-	    if python3 scripts/digests.py $(DIGEST_CASE)/build --check $(DIGEST_CASE)/$$list.digests > /dev/null 2>&1; then \
+	    if python3 scripts/digests.py $(DIGEST_CASE)/stages --check $(DIGEST_CASE)/$$list.digests > /dev/null 2>&1; then \
 	        echo "CHECK FAIL digests.py passes $(DIGEST_CASE)/$$list.digests"; exit 1; fi; \
 	done
 	@echo "CHECK PASS digests.py passes the equal list and fails a changed and a missing digest"
