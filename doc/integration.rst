@@ -104,8 +104,9 @@ next rising edge at 20 MHz.
 =======
 
 Four scan chains run on ``core_clk`` with ``scan_mode`` = 1: 1,797 to
-1,798 registers long in revision 1 (runs T42, T43, T45, T46 and T49) and
-1,945 to 1,948 in revision 2 (runs E4, E7, T45, T46 and T49), whose new
+1,798 registers long in revision 1 (runs T42, T43, T45, T46, T49 and
+T54) and 1,945 to 1,948 in revision 2 (runs E4, E7, T45, T46, T49 and
+T54), whose new
 registers join
 the same four chains. The tester runs shift at 25 MHz (40 ns period), drives
 ``scan_in[3:0]`` and ``scan_en`` 16 ns after the ``core_clk`` rising edge
@@ -154,12 +155,13 @@ of writing these items are open:
   signal pads' bond pads on TopMetal2 as wires above Metal5. This is a
   tool row in ``signoff/pending`` for both revisions. ``make check-route``
   stands in and shows that no routed signal wire leaves Metal1 to Metal5.
-- Both revisions of release 1.0 are SIGNOFF OPEN with only that tool row
-  open, in release run T49, one ``make signoff`` from an empty folder at
-  commit bc8364c. A rebuild from an empty folder can give a slightly
-  different database (the clock tree stage's placement mirrors some
-  clock cells one way or the other), which would need its own sign-off,
-  as the README says.
+- Both revisions of release 1.0.1 are SIGNOFF OPEN with only that tool
+  row open, in release run T54, one ``make signoff`` from an empty folder
+  at commit 7a94dbe. A second build from an empty folder at the same
+  commit (run T55) gave the same database digest at every stage, so a
+  rebuild gives the released databases; ``make check-digests`` compares
+  a rebuild with the committed list, as the README says. Release 1.0
+  (commit bc8364c) could give another database on each rebuild.
 - The input and output budgets of section 4 are the sign-off
   constraints' own. The pads' delays into the board load are read from
   the kit's pad library at its three corners. No board-level

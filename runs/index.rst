@@ -79,6 +79,12 @@ T46 release run from empty         signoff +0.214    0.000     +0.049     0     
 T47 Metal5 fill, T46's databases   signoff +0.214    0.000     +0.049     0         42,361     0     739,573       79eef55 [32]_
 T48 rebuild from empty             final   +0.231    --        +0.060     0         42,361     --    739,573       79eef55 [33]_
 T49 release 1.0 from empty         signoff +0.195    0.000     +0.051     0         42,361     0     739,573       bc8364c [34]_
+T50 stage digests, from empty      signoff +0.214    0.000     +0.049     0         42,361     --    739,573       f969040 [35]_
+T51 second build, from empty       cts     --        --        --         --        42,361     --    739,573       f969040 [36]_
+T52 mirror_cells, from empty       final   +0.231    0.000     +0.060     0         42,361     --    739,573       77d7e9a [37]_
+T53 second build of T52            final   +0.231    0.000     +0.060     0         42,361     --    739,573       77d7e9a [38]_
+T54 release 1.0.1 from empty       signoff +0.231    0.000     +0.060     0         42,361     0     739,573       7a94dbe [39]_
+T55 second build of T54            final   +0.231    0.000     +0.060     0         42,361     --    739,573       7a94dbe [40]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -213,6 +219,23 @@ T49 release 1.0 from empty         signoff +0.195    0.000     +0.051     0     
    runs/r16_release_1_0.rst): release 1.0. Both halves SIGNOFF OPEN with
    only the tool row open. ECO: setup +0.450 ns,
    hold +0.044 ns, 31 cells moved by sign-off's count against 1,761.
+.. [35] make signoff from an empty folder with FLOW_STEP_DIGESTS=1, the
+   flow's figures (flow setup and hold shown). Its frozen sign-off passed
+   rtl (1,918 s) and was stopped before drc and lvs; runs/r17 and r18.
+.. [36] make eco beside T50 from an empty folder; parted from T50 at the
+   clock tree stage's optimize_mirroring on an equal input, then stopped
+   (runs/r17_reproducible_builds.rst).
+.. [37] make signoff from an empty folder; every frozen digest equal to
+   T53's. Its ECO build stopped on a SPEF copy that the frozen checks
+   were writing, and the run was stopped (fixed in 7a94dbe).
+.. [38] make eco beside T52 from an empty folder; stopped in the ECO's
+   clock pin stage to free the machine, its digests until then equal to
+   T54's.
+.. [39] make signoff from an empty build folder, with the checkout beside
+   the lock (runs/t54_signoff.txt): release 1.0.1. Both halves SIGNOFF
+   OPEN with only the tool row open.
+.. [40] make eco from an empty folder beside T54: the same 23 stage
+   digests as T54 (runs/release_1_0_1.digests).
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.

@@ -229,7 +229,9 @@ eco/eco_final        def_digest       ``3da4aa83ed4b14ee5c1d7f6d1e1e5396``
 Four builds from empty at the fixed flow (T52 to T55, at two commits, of
 which the later also names the corner SPEF copies of
 ``read_corner_spef`` by process) thus gave one frozen database, and two
-of them one ECO database. The GDS files are not digested by the flow.
+of them one ECO database. The flow does not digest the GDS files; the
+ECO's GDS files of T54 and T55 were equal byte for byte (MD5
+``3d1b74b118eb3a3775e2237375694928``).
 
 Not tried: a build at another thread count. The digests hold for
 ``THREADS=8`` and ``ECO_THREADS=8``; the clock tree stage gave equal

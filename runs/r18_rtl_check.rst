@@ -135,4 +135,12 @@ item fails the run.
 Release 1.0.1
 =============
 
-To be completed from run T54.
+In release run T54 (commit 7a94dbe) the check passed in both sign-offs
+on the second reading: 2,127 s on the frozen database, at ``-j 6``
+beside the ECO's build at 8 threads and the second build T55, and
+2,388 s on the ECO database, at ``-j 8`` after it. Two more ``--only
+rtl`` runs on T55's ECO database, whose digests equal T54's, passed in
+239 s and 249 s beside T54's frozen sign-off and ECO build (e1, e2).
+With the runs above, the check passed on the released frozen database
+(T52's and T54's are the same) in eight runs and on the released ECO
+database in three.

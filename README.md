@@ -8,8 +8,8 @@ time-domain lanes, each testing one ionospheric delay hypothesis. A host
 MCU drives it over an SPI target. The core runs at 85 MHz with 11 kit
 SRAMs inside a 56-pad ring.
 
-![Routed chip, revision 1 (run T49)](runs/routed_small.png)
-![Routed chip, revision 2 (run T49)](runs/eco_routed_small.png)
+![Routed chip, revision 1 (run T54)](runs/routed_small.png)
+![Routed chip, revision 2 (run T54)](runs/eco_routed_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, registers, SPI
 frame, jobs), `plan.rst` (units, memories, clocking, floorplan, power,
@@ -29,40 +29,58 @@ The design has two databases. Revision 1 is the frozen chip. Revision 2
 is the same routed chip with the second-peak search added by an
 engineering change (ECO, `doc/interface.rst` section 6).
 
-**Release 1.0** is commit bc8364c. Both databases were built and signed
-off by release run T49, `make signoff THREADS=8 ECO_THREADS=8
+**Release 1.0.1** is commit 7a94dbe. Both databases were built and
+signed off by release run T54, `make signoff THREADS=8 ECO_THREADS=8
 SIGNOFF_J=6 SIGNOFF_ECO_J=8` from an empty build folder at that commit,
 in a fresh checkout beside the project's lock, so both sign-offs
-compared it (`runs/r16_release_1_0.rst`). It took 4 hours 6 minutes.
+compared it. It took 4 hours 11 minutes. Run T55, `make eco THREADS=8
+ECO_THREADS=8` from another empty folder at the same commit, gave the
+same database digest at every stage, frozen and ECO
+(`runs/release_1_0_1.digests`, `runs/r17_reproducible_builds.rst`).
 
-- **Revision 1 (frozen):** SIGNOFF OPEN in T49: 28 checks passed, `lock`, `drc` and `lvs` among them, and only the `routing` item `top_layer` open, a `tool:` row in `signoff/pending` for which `make check-route` (item layers) stands in. The project's checks (`check-route`, `clock-report`, `four-state`, `scan-shift`, `current-density`) pass.
-- **Revision 2 (ECO):** SIGNOFF OPEN in T49: 29 checks passed, `lock`, `frozen` (ports, pins, pin order and outline unchanged), `rtl`, `drc`, `lvs` and `goals` among them, and only the same tool row open. Sign-off counts 31 moved cells against its limit of 1,761 (3% of the frozen chip's 58,724 placed cells), all of them cells that the ECO resized and legalised anew; the flow moved no other cell. The project's ECO checks (`eco-check-route`, `eco-clock-report`, `eco-four-state`, `eco-scan-shift`, `eco-current-density`) pass.
+- **Revision 1 (frozen):** SIGNOFF OPEN in T54: 28 checks passed, `lock`, `rtl`, `drc` and `lvs` among them, and only the `routing` item `top_layer` open, a `tool:` row in `signoff/pending` for which `make check-route` (item layers) stands in. The project's checks (`check-route`, `clock-report`, `four-state`, `scan-shift`, `current-density`) pass.
+- **Revision 2 (ECO):** SIGNOFF OPEN in T54: 29 checks passed, `lock`, `frozen` (ports, pins, pin order and outline unchanged), `rtl`, `drc`, `lvs` and `goals` among them, and only the same tool row open. Sign-off counts 39 moved cells against its limit of 1,761 (3% of the frozen chip's 58,689 placed cells); a comparison of the two final DEF files shows that all 39 are cells that the ECO resized and legalised anew, the farthest 102 um away. The project's ECO checks (`eco-check-route`, `eco-clock-report`, `eco-four-state`, `eco-scan-shift`, `eco-current-density`) pass.
 
-`runs/t49_signoff.txt` holds the sign-off summaries, `runs/signoff.csv`
-T49's figures, and `doc/timing_frozen.rst` and `doc/timing_eco.rst` the
+`runs/t54_signoff.txt` holds the sign-off summaries, `runs/signoff.csv`
+T54's figures, and `doc/timing_frozen.rst` and `doc/timing_eco.rst` the
 timing summaries at every corner with the worst paths, generated from
-T49's sign-off output. The hand-off views (`make handoff`) of both
-databases were built from T49's streams, and `make pinout` gave the
-committed `doc/pinout.rst` again for both. The earlier release runs
-T46 and T47 (`runs/r15_release.rst`) built and signed off another
-database of the same flow; a rebuild from an empty folder can give
-another database again (see What is open).
+T54's sign-off output. The hand-off views (`make handoff`) of both
+databases were built from T54's databases, and `make pinout` gave the
+committed `doc/pinout.rst` again for both.
+
+**Checking a rebuild.** Every flow stage records the MD5 digest of its
+database's DEF, and synthesis and the final stages that of their
+netlists, in the build folder's figures. After a build from an empty
+folder at commit 7a94dbe with `THREADS=8` and `ECO_THREADS=8` (`make
+signoff`, or `make eco` for the databases alone, then `make
+eco-check-route` for the ECO netlist's figures), `make check-digests`
+compares them with `runs/release_1_0_1.digests` (committed after the
+release, with the records of T54 and T55) and names the first stage
+that differs; `make digests` prints them. Digests at other thread
+counts were not compared. At commit 7a94dbe itself, `make ci` fails its
+digest case, whose folder the checkout's ignore list left out; commit
+f9c74bc moves it and changes nothing else of the flow. Release 1.0 (commit bc8364c, run T49,
+`runs/r16_release_1_0.rst`) signed off OPEN with the same tool row, but
+its flow gave another frozen database on each rebuild: the clock tree
+stage's `optimize_mirroring` took nets of equal length in an order that
+followed their addresses in memory. The flow now mirrors cells by its
+own `mirror_cells`, which makes the same choices in a fixed order.
 
 Runs are listed in `runs/index.rst`.
 
-Databases, GDS and sign-off of run T49 (commit bc8364c). Timing is
+Databases, GDS and sign-off of run T54 (commit 7a94dbe). Timing is
 sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
 
 | Target | Specification | Revision 1 (frozen) | Revision 2 (ECO) | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 85 MHz (11.764 ns) | setup +0.195 ns (func, slow) | setup +0.450 ns (func, slow) | met |
-| Hold, every corner | 0 ns | +0.051 ns worst (shift, fast) | +0.044 ns worst (func and shift, fast) | met |
-| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | 1.24, 1.56, 0.97 ns (slow) | 1.23, 1.56, 0.98 ns (slow) | met |
-| Clock pin slew at typical | 150 ps | 114.0 ps worst, 7,193 pins | 106.7 ps worst, 7,791 pins | met |
+| Core clock, slow corner | 85 MHz (11.764 ns) | setup +0.231 ns (func, slow) | setup +0.159 ns (func, slow) | met |
+| Hold, every corner | 0 ns | +0.060 ns worst (func and shift, fast) | +0.045 ns worst (fast) | met |
+| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | 1.26, 1.54, 0.95 ns (slow) | 1.24, 1.54, 0.98 ns (slow) | met |
+| Clock pin slew at typical | 150 ps | 119.0 ps worst, 7,193 pins | 108.7 ps worst, 7,791 pins | met |
 | SRAM read path, clock lead | registered at the pins, lead 0.3 to 0.8 ns | met at every corner (`make clock-report`) | met (`make eco-clock-report`) | met |
 | Scan shift at 25 MHz | 40% port budgets, 4 chains within 1% | `make scan-shift` passes, chains 1,797 to 1,798 | `make eco-scan-shift` passes, chains 1,945 to 1,948 | met |
-| Second peak | no cycle added to a cell; moved cells under 3% | -- | 239,659 cycles a cell with the search; 31 cells moved by sign-off's count (limit 1,761), all of them resized | met |
-| Cell count | 33,000 estimated (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,724 placed (1,077,443 um2) with scan, tree, repair, hold and tie cells | 63,987 placed (1,165,739 um2) | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
+| Second peak | no cycle added to a cell; moved cells under 3% | -- | 239,659 cycles a cell with the search; 39 cells moved by sign-off's count (limit 1,761), all of them resized | met |
+| Cell count | 33,000 estimated (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,689 placed (1,077,452 um2) with scan, tree, repair, hold and tie cells | 63,968 placed (1,165,913 um2) | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
 | Utilization | 52% at the start | 51.6% at synthesis, 54.6% placed | 52.2% at synthesis, 55.3% placed | met |
 | Cycles of one satellite-Doppler cell | at most 242,000 | 239,659 | 239,659 | met |
 | Cycles of one lane hypothesis | at most 8,200 | 8,197 | 8,197 | met |
@@ -73,31 +91,29 @@ sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
 | Power-grid current density | LEF DC limits | worst 0.545 of the limit, VDD Metal1 | worst 0.546, VDD Metal1 | met |
 | Electrical | Liberty and SDC limits | 19 of 19 items | 19 of 19 items | met |
 | LVS | clean | 25 of 25 items | 25 of 25 items | met |
-| DRC | clean | 591 KLayout rules and density, 0 markers; the GDS equal to the database | the same, 0 markers | met |
-| Power | estimate | 113.4 mW on the load-phase workload (an estimate) | 113.8 mW (an estimate) | recorded |
+| DRC | clean | KLayout rules and density, 0 markers; the GDS equal to the database | the same, 0 markers | met |
+| Power | estimate | 113.4 mW on the load-phase workload (an estimate) | 113.7 mW (an estimate) | recorded |
 
 ## What is open
 
 - The `routing` item `top_layer` counts the signal pads' TopMetal2 bond
   pads as wires: a `tool:` row, with `make check-route` (item layers)
-  standing in. Tried again with signoff 1.6d on the databases of runs
-  T42 to T47 and T49 and on the ECO databases of E4, E7, E8, T45, E10,
-  T46, T47 and T49: it fails the same way on each. The row in
+  standing in. Tried again with signoff 1.6d on both databases of T54:
+  it fails the same way, as on every database since T24. The row in
   `signoff/pending` covers both configurations. Nothing else is open in
-  either sign-off of release 1.0.
-- Repeatability: the clock tree stage's detailed placement mirrors
-  cells, and the branch it takes is not fixed (23,139 or 23,140 cells
-  mirrored, and two symmetric `sg13g2_buf_16` clock buffers flipped one
-  way or the other, with otherwise equal logs). Three runs from an
-  empty folder with the same frozen flow at 8 threads (T46, T48, T49)
-  gave three different frozen databases; T48's is T45's, and T45's,
-  T46's and T49's each signed off OPEN with only the tool row. A
-  rebuild may therefore give another database than release 1.0's, which
-  would need its own sign-off.
-- The ECO's `rtl` check failed on run E10's database while the machine
-  ran a release run beside it, after the command had read the RTL a
-  second way; on the ECO databases of T46, T47 and T49 it passed. The
-  reason for the second reading was not read.
+  either sign-off of release 1.0.1.
+- The `rtl` check's verdict: on the databases of T16, E4 and E10 and on
+  a rebuild of release 1.0, the check left its second reading of the
+  RTL (as written) for a third, optimised one, whose merged and narrowed
+  registers have no partner in the netlist, and failed, each time after
+  37 minutes or more. Thirteen `--only rtl` runs on T50's and T52's
+  frozen databases, two on T55's ECO database and the sign-offs of T50
+  and T54 passed on the second reading, at patience 1, 4 and 12, alone,
+  beside builds and starved of processor time, so the failure was not
+  reproduced and its cause is not known
+  (`runs/r18_rtl_check.rst`). `patience` is 12 in both configurations
+  as a margin whose effect no run has shown. It has no row in
+  `signoff/pending`, since the check passes.
 - The cell count: tie cells for each tied SRAM pin, the tree's dummy
   loads and buffer chains listed by `make cell-audit` are still in.
 - Mutants: of the survivors of sign-off's draw, three change no output
@@ -105,8 +121,6 @@ sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
   of the RTL (`doc/verification.rst` section 1.4); the fourth
   (`antthrush_fft_scale.sv:41`) is caught by the spectrum unit test's
   `sparse` case, which the chip's bench has no time for.
-- The filler removal around the keep-out is written twice, in
-  `flow/repair.tcl` and `flow/eco_route.tcl`.
 
 ## Tools
 
@@ -138,10 +152,8 @@ power-grid current density check on its IR-drop solution. It then builds
 the ECO database from the frozen one (`make eco`), runs the same checks
 on it (`eco-check-route`, `eco-clock-report`, `eco-four-state`,
 `eco-scan-shift`), `signoff` on `signoff/antthrush_eco.toml` and
-`eco-current-density`. Once the frozen chip is streamed, its checks and
-sign-off run beside the ECO's build. It ends with the verdicts of both
-databases. In run T49 (`THREADS=8 ECO_THREADS=8 SIGNOFF_J=6
-SIGNOFF_ECO_J=8`) the frozen chip took 1 hour 32 minutes to its GDS, its
-checks and sign-off 75 minutes beside the ECO's build (74 minutes), and
-the ECO's checks and sign-off 78 minutes after that: 4 hours 6 minutes
-in all. It runs outside CI. `make cell-audit` counts the cells by class and stage and by unit.
+`eco-current-density`. Once the frozen chip is streamed and its final
+timing made, its checks and sign-off run beside the ECO's build. It ends
+with the verdicts of both databases. In run T54 (`THREADS=8
+ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8`, beside the second build T55)
+the frozen chip took 1 hour 42 minutes to its GDS and final timing, its checks and sign-off 68 minutes beside the ECO's build (73 minutes), and the ECO's checks and sign-off 74 minutes after that: 4 hours 11 minutes in all. It runs outside CI. `make cell-audit` counts the cells by class and stage and by unit.
