@@ -429,13 +429,21 @@ check-digests-cases:
 	done
 	@echo "CHECK PASS digests.py passes the equal list and fails a changed and a missing digest"
 
+# The keep-out wiring check of scripts/check_floorplan.py on small blocks:
+# a clean one passes, and a wire, a via, a patch, a branch and a special
+# wire of a signal net in the square are each found
+.PHONY: check-keepout-cases
+check-keepout-cases:
+	@openroad -python -no_init -exit tests/unit/keepout/run.py 2>&1 | grep "^CHECK"; exit $${PIPESTATUS[0]}
+
 # The spectrum unit test on its cases, and its sparse case seen to fail on
 # the narrowest-width mutant of the block exponent logic
 unit:
 	tests/unit/spectrum/run.sh $(SIGNOFF_OUT)/unit/spectrum
 	tests/unit/spectrum/mutant.sh $(SIGNOFF_OUT)/unit/spectrum_mutant
 
-ci-function: model check-cases check-timing-summary check-eco-proof check-digests-cases bench mutants unit
+ci-function: model check-cases check-timing-summary check-eco-proof check-digests-cases check-keepout-cases \
+             bench mutants unit
 
 ci-layout: place check-place early
 

@@ -15,9 +15,10 @@ set macro_figures [read_figures $build_dir/macros.figures]
 # ===========================================================================
 
 # No cells and no signal wires in the northeast corner. The supply mesh
-# above Metal5 may cross it. The side is rounded up to the site grid, so
-# that no cell abutting the blockage reaches into the exact fifth.
-set keepout_side [expr {0.48 * ceil($keepout_fraction * $core_side / 0.48)}]
+# above Metal5 may cross it. The placement blockage's side is rounded up to
+# the site grid, so that no cell abutting it reaches into the exact fifth.
+set keepout_exact [expr {$keepout_fraction * $core_side}]
+set keepout_side [expr {0.48 * ceil($keepout_exact / 0.48)}]
 set keepout [list [expr {$core_x1 - $keepout_side}] [expr {$core_y1 - $keepout_side}] $core_x1 $core_y1]
 lassign $keepout kx0 ky0 kx1 ky1
 
@@ -31,12 +32,14 @@ foreach role [dict keys $banks] {
 
 odb::dbBlockage_create [block] [dbu $kx0] [dbu $ky0] [dbu $kx1] [dbu $ky1]
 
-# The wiring obstruction stands back from the south and west edges, so that
-# the rail along the edge and its vias to the mesh are kept.
-set inset $keepout_wiring_inset
+# The wiring obstruction covers the exact square on every signal layer.
+# The grid, built after it, ends its Metal1 rails and their via stacks at
+# the obstruction, so that only the TopMetal1 and TopMetal2 mesh crosses
+# the square.
 foreach layer_name $keepout_layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    odb::dbObstruction_create [block] $layer [dbu [expr {$kx0 + $inset}]] [dbu [expr {$ky0 + $inset}]] [dbu $kx1] [dbu $ky1]
+    odb::dbObstruction_create [block] $layer \
+        [dbu [expr {$core_x1 - $keepout_exact}]] [dbu [expr {$core_y1 - $keepout_exact}]] [dbu $kx1] [dbu $ky1]
 }
 
 # ===========================================================================

@@ -20,6 +20,19 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# Sign-off's goal on moved cells, from these cells: fewer than 3%, that is
+# the largest count m with 100 m < 3 N. signoff/antthrush_eco.toml
+# includes the file.
+set moved_limit [expr {(3 * [dict size $frozen_cells] - 1) / 100}]
+set handle [open $build_dir/cells_moved_goal.toml w]
+puts $handle "# Written by flow/eco_patch.tcl from the frozen database's [dict size $frozen_cells] placed"
+puts $handle "# standard cells, fillers aside: fewer than 3% of them may move."
+puts $handle {[[goal]]}
+puts $handle {figure = "cells_moved"}
+puts $handle "max    = $moved_limit"
+close $handle
+record eco_patch cells_moved_limit $moved_limit
+
 # ===========================================================================
 # Timing of the frozen database
 # ===========================================================================

@@ -135,7 +135,6 @@ set top_units             {u_capture u_capture_control u_capture_banks u_broadca
 
 set keepout_fraction      0.2
 set keepout_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
-set keepout_wiring_inset  2.0
 set eco_area_length       500.0
 set eco_area_depth        200.0
 set eco_area_gap          20.0

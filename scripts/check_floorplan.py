@@ -111,6 +111,65 @@ def box_dbu(box):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
+def signal_shapes(block):
+    """Every routed shape of the signal nets, supply nets excepted: yields
+    (net name, layer name, box in database units) for each wire segment,
+    patch rectangle and via layer, from the nets' wires and special wires."""
+    decoder_points = (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT)
+    decoder_vias = (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA)
+    path_starts = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                   odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE)
+
+    def via_boxes(via, x, y):
+        for box in via.getBoxes():
+            yield box.getTechLayer().getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = plain(net.getName())
+        for special in net.getSWires():
+            for box in special.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    x, y = box.getViaXY()
+                    for layer, area in via_boxes(via, x, y):
+                        yield name, layer, area
+                else:
+                    yield name, box.getTechLayer().getName(), box_dbu(box)
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        layer = None
+        last = None
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if decoder.getLayer() is not None:
+                layer = decoder.getLayer().getName()
+            index = decoder.getJunctionId()
+            if opcode in path_starts:
+                last = None
+            elif opcode in decoder_points:
+                point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+                if last is not None:
+                    shape = odb.dbShape()
+                    wire.getShape(index, shape)
+                    yield name, layer, box_dbu(shape)
+                last = point
+            elif opcode in decoder_vias:
+                via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+                for via_layer, area in via_boxes(via, *last):
+                    yield name, via_layer, area
+            elif opcode == odb.dbWireDecoder.RECT:
+                # A patch, stored as four offsets from the path's last point
+                dx0, dy0, dx1, dy1 = (wire.getData(index + k) for k in range(4))
+                yield name, layer, (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1)
+
+
 def floorplan(block):
     """What an ECO must leave as it is: die, core, macros, the pad ring and the ports."""
     unit = block.getDbUnitsPerMicron()
@@ -293,30 +352,50 @@ def main():
     problems = []
     side = KEEPOUT_FRACTION * core_side
     keepout = (core[2] - side, core[3] - side, core[2], core[3])
-    tolerance = 1.0
-    found = [box_um(blockage.getBBox(), unit) for blockage in block.getBlockages()
-             if not blockage.isSoft()
-             and all(abs(a - b) <= tolerance for a, b in zip(box_um(blockage.getBBox(), unit), keepout))]
+    core_dbu = box_dbu(block.getCoreArea())
+    side_dbu = round(KEEPOUT_FRACTION * (core_dbu[2] - core_dbu[0]))
+    keepout_dbu = (core_dbu[2] - side_dbu, core_dbu[3] - side_dbu, core_dbu[2], core_dbu[3])
+
+    def covers(area):
+        return (area[0] <= keepout_dbu[0] and area[1] <= keepout_dbu[1]
+                and area[2] >= keepout_dbu[2] and area[3] >= keepout_dbu[3])
+
+    # The placement blockage covers the exact square and is at most 1 um
+    # larger, the site grid's rounding; the wiring obstruction covers it on
+    # every signal layer.
+    found = [box_dbu(blockage.getBBox()) for blockage in block.getBlockages()
+             if not blockage.isSoft() and covers(box_dbu(blockage.getBBox()))
+             and all(abs(a - b) <= unit for a, b in zip(box_dbu(blockage.getBBox()), keepout_dbu))]
     if not found:
-        problems.append(f"no placement blockage on the keep-out {tuple(round(v, 1) for v in keepout)}")
+        problems.append(f"no placement blockage on the keep-out {tuple(round(v, 3) for v in keepout)}")
     for inst in insts:
         if inst.getMaster().getType() in ("CORE", "BLOCK") or inst.getMaster().isCore():
             if overlap(box_um(inst.getBBox(), unit), keepout):
                 problems.append(f"{plain(inst.getName())} lies in the keep-out")
-    inset = float(settings.get("keepout_wiring_inset", "0"))
     for layer_name in SIGNAL_LAYERS:
-        covered = False
-        for obstruction in block.getObstructions():
-            box = obstruction.getBBox()
-            if box.getTechLayer().getName() != layer_name:
-                continue
-            area = box_um(box, unit)
-            if (area[0] <= keepout[0] + inset + tolerance and area[1] <= keepout[1] + inset + tolerance
-                    and area[2] >= keepout[2] - tolerance and area[3] >= keepout[3] - tolerance):
-                covered = True
-        if not covered:
-            problems.append(f"no {layer_name} obstruction over the keep-out")
-    verdict("keep-out", problems, f"{side:.1f} um square, empty, obstructed on Metal1 to Metal5")
+        if not any(covers(box_dbu(obstruction.getBBox())) for obstruction in block.getObstructions()
+                   if obstruction.getBBox().getTechLayer().getName() == layer_name):
+            problems.append(f"no {layer_name} obstruction over the whole keep-out")
+    verdict("keep-out", problems, f"{side:.3f} um square, no cell, obstructed on Metal1 to Metal5")
+
+    # The routed signal wires and vias, supply nets excepted: none may
+    # overlap the square on any layer.
+    problems = []
+    shapes = 0
+    nets = set()
+    inside = {}
+    for net_name, layer_name, area in signal_shapes(block):
+        shapes += 1
+        nets.add(net_name)
+        if overlap(area, keepout_dbu):
+            inside.setdefault(net_name, (layer_name, area))
+    for net_name, (layer_name, area) in sorted(inside.items()):
+        problems.append(f"{net_name} on {layer_name} at {tuple(round(v / unit, 3) for v in area)}")
+    if problems:
+        problems.insert(0, f"{len(inside)} signal nets with wires or vias in the keep-out")
+    verdict("keep-out wiring", problems,
+            f"{shapes} wire and via shapes of {len(nets)} routed signal nets read, none in the square"
+            if shapes else "no signal net routed yet")
 
     # -----------------------------------------------------------------------
     # Pad sides

@@ -2,7 +2,9 @@
 # antthrush_eco.toml : sign-off configuration of the second-peak ECO
 # ---------------------------------------------------------------------------
 
-include  = "signoff/antthrush_eco.limits.toml"
+# The goal on moved cells is written by the ECO's patch stage from the
+# frozen database that the ECO starts from (flow/eco_patch.tcl).
+include  = ["signoff/antthrush_eco.limits.toml", "$eco/cells_moved_goal.toml"]
 design   = "$eco/design.json"
 
 # A 4.1 mm die with 65,000 cells and 11 SRAMs: every tool's time-out is
@@ -31,7 +33,8 @@ gds   = "$eco/final/antthrush.gds"
 
 # Placement is not kept: the sweep removes the gates that drove the changed
 # register inputs, whose names synthesis chose, and the repairs resize a few
-# cells on changed nets. The cells_moved goal below bounds the rest.
+# cells on changed nets. The cells_moved goal, included above, bounds the
+# rest.
 [frozen]
 start  = "$flow/final/antthrush.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
@@ -211,12 +214,6 @@ sources.VSS = [["TopMetal2", 3783.13, 1442.65], ["TopMetal2", 3783.13, 3179.66],
 # ===========================================================================
 # Goals of the ECO
 # ===========================================================================
-
-# Fewer than 3% of the frozen database's 58,716 placed standard cells
-# (run T39) may move
-[[goal]]
-figure = "cells_moved"
-max    = 1761
 
 # One cell of the directed second-peak list, printed by the second_peak run
 [[goal]]
