@@ -221,8 +221,12 @@ cases held and are listed below.
        free, so capture paths between the trees are timed at 25 MHz
        (design plan, section 4.4). The scan shift simulation adds a capture
        cycle. Fixed in the shift constraints.
-     - sign-off timing in shift mode, and the scan shift simulation with a
-       capture cycle (not written yet)
+     - sign-off timing in shift mode, and ``make scan-shift``, whose
+       simulation runs one capture with the clock gates as the logic sets
+       them and one with every gate open, and checks that ``scan_en`` low
+       reaches every flop and that none captures an unknown value; it has
+       no expected response and runs without timing (verification plan,
+       section 5)
 
 3. Later changes
 ================
@@ -265,7 +269,8 @@ below in the same form, each with the case that it has to survive.
      - serious
      - Each sum gets the two-segment magnitude
        max(M, M - floor(M / 8) + floor(m / 2)), which lies within
-       0.97014 r - 0.372 and 1.00778 r + 0.875. A lane whose magnitude
+       0.97014 r - 0.372 and (sqrt(65) / 8) r + 0.875, with
+       sqrt(65) / 8 = 1.0077822. A lane whose magnitude
        exceeds another's by more than 3.9% and 1.3 units scores higher
        (design plan, section 2.3.6). Fixed.
      - model check ``model/check_lanes.py`` (error bound over all phases,

@@ -44,7 +44,9 @@ Clock        Frequency   Source and use
 The three clocks are asynchronous to each other; every crossing goes
 through synchronizers or a toggle handshake (``interface.rst`` section 2).
 The constraints give each input clock an edge of 0.5 ns to 2.0 ns at the
-pad. ``core_clk`` should run before ``rst_n`` rises.
+pad. ``core_clk`` should run before ``rst_n`` rises. The timing in the
+interface specification holds for ``core_clk`` at 85 MHz. Other frequencies
+are not supported.
 
 3. Reset and power-up
 =====================
@@ -66,7 +68,9 @@ of their own clock after ``rst_n`` rises, and the SPI domain when
 
 After reset ``fe_en`` and ``host_irq`` are low. The host sets
 ``CTRL.FE_EN`` to enable the front end, which then drives ``fe_clk`` and
-raises ``fe_lock`` when its samples are valid.
+raises ``fe_lock`` when its samples are valid. ``fe_clk`` may stop only
+while ``fe_lock`` is low. A capture then waits, and restarts from word 0
+once ``fe_clk`` runs and ``fe_lock`` is high again.
 
 4. Interface timing at the pins
 ===============================

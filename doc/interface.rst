@@ -72,6 +72,8 @@ memories and all registers that the host reads run on ``core_clk``. The
 ``fe_clk`` domain holds only the sample registers, the word assembly and a
 sample counter. The ``spi_sck`` domain holds only the SPI shift register,
 the bit counter, the request hold register and the ``spi_miso`` register.
+The timing in this document holds for ``core_clk`` at 85 MHz. Other
+frequencies are not supported.
 
 2.1 Chip reset
 --------------
@@ -253,7 +255,8 @@ Address  Name                  Type  Content
 While ``STATUS.BUSY`` is 1, writes to ``JOB[j]``, to the lane registers
 0x10 to 0x1F and to ``TWIDDLE_DATA`` are refused: they change nothing and
 set ``STATUS.WRITE_REFUSED``. A refused ``TWIDDLE_DATA`` write does not
-advance ``TWIDDLE_INDEX``. Writes to ``CTRL``, ``STATUS``, ``IRQ_STATUS``,
+advance ``TWIDDLE_INDEX``. Writes to read-only and unlisted addresses are
+ignored and set no flag, whether a list runs or not. Writes to ``CTRL``, ``STATUS``, ``IRQ_STATUS``,
 ``IRQ_ENABLE`` and ``TWIDDLE_INDEX`` are always taken. A write with
 ``SOFT_RESET`` = 1 leaves ``FE_EN`` at its reset value 0, like every other
 register. A write of ``START``
@@ -291,6 +294,7 @@ passed ``JOB[15]``. A list whose first entry is ``END`` ends at once:
 ``IRQ_STATUS.LIST_DONE`` is set and ``STATUS.BUSY`` may never be seen as 1.
 
 Each entry has an opcode in bits 31:28 and an operand in bits 27:0.
+Operand bits that the table does not name are ignored.
 
 ====== =========== ====================================================================
 Opcode Job         Operand and action
@@ -313,8 +317,8 @@ Opcode Job         Operand and action
 An opcode above 4, ``FOLD`` = 3, or a ninth ``CELL`` entry stops the list
 at that entry and sets ``STATUS.JOB_ERROR``. A list that stops at an entry
 in error also clears ``STATUS.BUSY`` and sets ``IRQ_STATUS.LIST_DONE``,
-like a list that reaches ``END``. The results of each job are
-written in one ``core_clk`` cycle when the job ends, so a read never
+like a list that reaches ``END``. The results of each ``CODE``, ``CELL``
+and ``REFINE`` job are written in one ``core_clk`` cycle when the job ends, so a read never
 returns a mixture of two cells' values in one word; a read of result words
 in the cycle in which they are written may return either value. A cell's
 results should be read once ``STATUS.JOB_INDEX`` has passed its entry.
@@ -326,7 +330,9 @@ The capture starts with the first sample that the sample domain takes
 after it sees the core's enable (not aligned to any value of the sample
 counter), stores 2,048 words of 16 samples per band, and ends. Both bands are taken
 on the same ``fe_clk`` edges. ``CAPTURE_TIME`` is the sample counter's
-value at the first stored sample. The sample counter counts every rising
+value at the first stored sample. ``CAPTURE_TIME`` is loaded when the first
+word of a capture, or of a restarted capture, is stored, so it can change
+while a ``CAPTURE`` job runs. The sample counter counts every rising
 edge of ``fe_clk`` from the chip reset: it reads 0 at the third rising edge
 after ``rst_n`` rises, and wraps at 2^32.
 
@@ -335,7 +341,9 @@ once ``fe_lock`` is high again, and ``STATUS.LOCK_LOST`` is set. A low
 level shorter than two ``core_clk`` periods may be missed. ``fe_lock`` low
 when the capture starts delays it until ``fe_lock`` is high, and sets
 ``LOCK_LOST`` as well: the flag tells the host that the capture did not
-start when it was asked for.
+start when it was asked for. ``fe_clk`` may stop only while ``fe_lock`` is
+low. A capture then waits, and restarts from word 0 once ``fe_clk`` runs and
+``fe_lock`` is high again.
 ``STATUS.CAPTURED`` is set when a capture completes. A capture cannot
 start during another: ``CAPTURE`` is a job, jobs run one at a time, and
 ``START`` is refused while a list runs.

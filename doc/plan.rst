@@ -1150,17 +1150,17 @@ floor(m / 2) - floor(M / 8), and the third adds that difference to M where
 it is positive.
 
 The segments meet at m = M / 4. Without truncation the magnitude lies
-between 4/sqrt(17) = 0.97014 and sqrt(65)/8 = 1.00778 times the true
+between 4/sqrt(17) = 0.9701425 and sqrt(65)/8 = 1.0077822 times the true
 magnitude r = sqrt(I^2 + Q^2) at every phase, the lower limit at m = M / 4
 and the upper one at m / M = 4 / 7. Truncating M / 8 adds at most 7/8.
 Truncating m / 2 takes off at most 1/2, but never more than 0.372 below the
 lower limit, because the result is never below M. For every pair of sums::
 
-    0.97014 r - 0.372 <= mag <= 1.00778 r + 0.875
+    0.97014 r - 0.372 <= mag <= (sqrt(65) / 8) r + 0.875
 
 The lower limit is reached at \|I\| = \|Q\| = 1 and the upper one at
-(M, m) = (3,703, 2,116). For r of 1,000 or more the error is within
--3.01% and +0.87%. A lane therefore scores higher than another whenever
+(M, m) = (3,703, 2,116), where mag = 4,299 equals (sqrt(65) / 8) r + 0.875.
+For r of 1,000 or more the error is within -3.01% and +0.87%. A lane therefore scores higher than another whenever
 its true magnitude exceeds the other's by more than 3.9% and 1.3 units.
 
 2.3.7 Broadcast pipeline and best-lane selection
@@ -1350,8 +1350,9 @@ cycle later. The shift register takes that register on the rising edge of
 period 16, 7.5 SCK periods after the request, without a synchronizer, and
 bit 31 leaves on the falling edge that ends period 16. The chain is 8 core
 periods long with the path into the shift register, 94.1 ns against the
-375 ns of 7.5 SCK periods at 20 MHz (section 8.8). It fits for any core
-clock of at least 8 / 7.5 times the SCK frequency. A read refused during a
+375 ns of 7.5 SCK periods at 20 MHz (section 8.8), with 280.9 ns to
+spare. The chip supports no core clock frequency other than 85 MHz
+(interface specification, section 2). A read refused during a
 soft reset writes 0 into the read data register in the cycle the request
 is taken.
 
@@ -1647,7 +1648,10 @@ no request or word is taken twice.
 4.3 Resets
 ----------
 
-Every flip-flop has an asynchronous active-low reset. The chip reset
+Every flip-flop has an asynchronous active-low reset, except the 64-bit
+read register of each of the eleven bank ports, 704 flip-flops in all
+(``antthrush_bank_port``), which takes the SRAM's DOUT on every edge of the
+bank's gated clock, so that a read defines its contents. The chip reset
 ``rst_n`` asserts all three domains at once and asynchronously. The core and
 sample domains leave reset on the second rising edge of their own clock
 after ``rst_n`` rises, and the SPI domain when ``spi_cs_n`` falls. The host
@@ -1762,8 +1766,12 @@ single clock pin.
 Every other hold miss is repaired with delay cells, which are free for that
 step alone, at a margin of 0.1 ns over the two corners.
 
-Electrical repair from the clock tree stage on keeps 25% of every slew
-limit and 12% of every capacitance limit in hand. Sign-off extracts the
+Electrical repair in the clock tree, global route and closure stages keeps
+10% of every slew limit and 5% of every capacitance limit in hand
+(``repair_slew_margin`` and ``repair_cap_margin``). Closure repairs once
+more on placement estimates with 15% of both, for routes longer than their
+Steiner trees, and the sizing stage sizes up drivers within 15% of their
+slew limit and buffers loaded within 15% of their capacitance limit. Sign-off extracts the
 slow corner with max-RC rules about 11% above the nominal rules of the
 flow, and on a wire-driven net both R and C grow, so its slew grows by
 about 23%. The address pins of the twiddle SRAM, whose limit is 0.595 ns,
