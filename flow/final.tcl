@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_checkpoint sizing
 connect_supplies
+snap_supply_shapes final
 
 set unconnected [open_supply_pins]
 if {[llength $unconnected] > 0} {
