@@ -1846,16 +1846,19 @@ Trunk gap         1,633.4 to 1,753.4         0 to 626.7               clock and 
 B and C gap       1,633.4 to 1,753.4         1,545.2 to 2,802.4       L5 capture words to the load unit, twiddle words
                                                                       to the engine, both pipelined
 East area         2,528.0 to 3,386.9         2,191.9 to 2,709.6       SPI target, registers, job controller
-Top channel       0 to 2,709.6               2,802.4 to 3,386.9       capture and ``fe_clk`` domain at the west end,
-                                                                      lane fences west to east, broadcast along them
+Top channel       0 to 2,709.6               2,802.4 to 3,386.9       lanes and broadcast, placed without fences
+                                                                      (below)
 Keep-out          2,709.6 to 3,386.9         2,709.6 to 3,386.9       no cells and no signal wires, power straps only
 ECO area          889.4 to 1,389.4           1,020.6 to 1,220.6       empty, blocked for placement until the ECO
 ================= ========================== ======================== ====================================================
 
-Cells are kept 20 um from every macro edge. The lane fences share the top
-channel from x = 600 um to 20 um short of the keep-out, 2,089.6 um, so
-each lane gets 522.4 um (a 502.4 um fence and a 20 um space) at four lanes,
-261.2 um at eight and 174.1 um at twelve. The ECO area is 500 um wide and
+Cells are kept 20 um from every macro edge. The flow builds no lane fences
+(``lane_fences`` is 0 in ``flow/settings.tcl``): global placement places
+the lanes' cells by their connections, with no region of their own, as it
+does every other unit. On run T57's placement 90% of each lane's
+registers lie between x = 1,370 and 2,525 um, the four lanes over one
+another, and the broadcast registers between x = 865 and 1,338 um, mostly
+in the top channel; 5% of lane 2's registers lie below y = 2,170 um. The ECO area is 500 um wide and
 200 um high. It is set after global placement, 20 um west of the
 westernmost peak-search cell and centred on the peak search's height in the
 spine, which puts it 394 um above the S pins, clear of the band within
