@@ -108,9 +108,9 @@ next rising edge at 20 MHz.
 =======
 
 Four scan chains run on ``core_clk`` with ``scan_mode`` = 1: 1,797 to
-1,798 registers long in revision 1 (runs T42, T43, T45, T46, T49 and
-T54) and 1,945 to 1,948 in revision 2 (runs E4, E7, T45, T46, T49 and
-T54), whose new
+1,798 registers long in revision 1 (runs T42, T43, T45, T46, T49, T54
+and T59) and 1,945 to 1,948 in revision 2 (runs E4, E7, T45, T46, T49,
+T54 and T59), whose new
 registers join
 the same four chains. The tester runs shift at 25 MHz (40 ns period), drives
 ``scan_in[3:0]`` and ``scan_en`` 16 ns after the ``core_clk`` rising edge
@@ -159,13 +159,17 @@ of writing these items are open:
   signal pads' bond pads on TopMetal2 as wires above Metal5. This is a
   tool row in ``signoff/pending`` for both revisions. ``make check-route``
   stands in and shows that no routed signal wire leaves Metal1 to Metal5.
-- Both revisions of release 1.0.1 are SIGNOFF OPEN with only that tool
-  row open, in release run T54, one ``make signoff`` from an empty folder
-  at commit 7a94dbe. A second build from an empty folder at the same
-  commit (run T55) gave the same database digest at every stage, so a
-  rebuild gives the released databases; ``make check-digests`` compares
-  a rebuild with the committed list, as the README says. Release 1.0
-  (commit bc8364c) could give another database on each rebuild.
+- Revision 1 of release 1.0.2 (commit b64058d) is SIGNOFF OPEN with
+  only that tool row open, in run T59. Revision 2 is SIGNOFF FAIL in the
+  same run on the ``rtl`` check alone, whose third, optimised reading of
+  the RTL found registers without partners (README, What is open); a
+  second run of that check on the same database passed. T59 finished
+  on a build folder that run T57 had built from empty through the
+  sizing stage. A second build from empty (run T58)
+  repeated T57's digests through sizing and at every ECO stage, at the
+  commit before b64058d, whose flow differs only in the final stage;
+  no second build of b64058d itself was compared. ``make check-digests``
+  compares a rebuild with the committed list, as the README says.
 - The input and output budgets of section 4 are the sign-off
   constraints' own. The pads' delays into the board load are read from
   the kit's pad library at its three corners. No board-level

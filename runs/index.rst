@@ -85,6 +85,10 @@ T52 mirror_cells, from empty       final   +0.231    0.000     +0.060     0     
 T53 second build of T52            final   +0.231    0.000     +0.060     0         42,361     --    739,573       77d7e9a [38]_
 T54 release 1.0.1 from empty       signoff +0.231    0.000     +0.060     0         42,361     0     739,573       7a94dbe [39]_
 T55 second build of T54            final   +0.231    0.000     +0.060     0         42,361     --    739,573       7a94dbe [40]_
+T56 rebuild of 1.0.1, keep-out     final   +0.231    0.000     +0.060     0         42,361     --    739,573       df4d674 [41]_
+T57 keep-out square closed         signoff +0.369    0.000     +0.058     0         42,361     360   739,573       133f53d [42]_
+T58 second build of T57            eco     +0.369    0.000     +0.058     0         42,361     --    739,573       133f53d [43]_
+T59 release 1.0.2                  signoff +0.369    0.000     +0.058     0         42,361     0     739,573       b64058d [44]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -236,6 +240,24 @@ T55 second build of T54            final   +0.231    0.000     +0.060     0     
    OPEN with only the tool row open.
 .. [40] make eco from an empty folder beside T54: the same 23 stage
    digests as T54 (runs/release_1_0_1.digests).
+.. [41] make final from an empty folder at df4d674, whose flow is
+   7a94dbe's: the same 16 frozen digests as T54. Its final database has
+   two signal nets with Metal2 wires in the keep-out's band, which the
+   keep-out wiring check finds (runs/r19_keepout_wiring.rst).
+.. [42] make signoff from an empty folder, the checkout beside the lock.
+   The frozen sign-off's DRC found 360 metal1_drw_Offgrid markers, the
+   corners of 180 Metal1 rails that the grid ended at 3,072.164 um, short
+   of the new obstruction; the run was stopped during the ECO's GDS.
+.. [43] make eco from an empty folder beside T57, at lower priority: the
+   same digest as T57 at every stage up to sizing and at every ECO stage,
+   and the same final netlist; T57's final DEF digest was not kept.
+.. [44] make signoff's steps on T57's folder at b64058d (the frozen GDS
+   beside the ECO's build): make redid the final stage, whose script
+   alone had changed, and everything after it. Frozen: SIGNOFF OPEN with only
+   the tool row open (runs/t59_signoff.txt). ECO: setup +0.486 ns, hold
+   +0.052 ns, 38 cells moved against 1,759; SIGNOFF FAIL on rtl alone,
+   whose third reading failed after 2,861 s; an --only rtl run on the
+   same database passed.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.

@@ -144,3 +144,18 @@ rtl`` runs on T55's ECO database, whose digests equal T54's, passed in
 With the runs above, the check passed on the released frozen database
 (T52's and T54's are the same) in eight runs and on the released ECO
 database in three.
+
+Run T59
+=======
+
+The ECO sign-off of run T59 (release 1.0.2, ``runs/t59_signoff.txt``),
+at patience 12 and ``-j 8``, beside the frozen sign-off's LVS and a CI
+run at the lowest priority, failed the check after 2,861 s in the same
+way: the folder of the second reading (``read_slang-written``) holds its
+script and an empty log, the third reading (``read_slang-optimised``)
+left 118 RTL registers and 3 netlist registers without partners, and
+364 registers and 96 SRAM inputs were found unequal. The frozen
+sign-off of the same run passed the check in 1,813 s. A second run,
+``--only rtl -j 2`` on the same ECO database, beside that sign-off's DRC
+and LVS, passed. The cause is still not known.
+

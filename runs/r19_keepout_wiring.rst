@@ -119,7 +119,9 @@ On T59's final database it passes::
     CHECK keep-out                 PASS 677.376 um square, no cell, obstructed on Metal1 to Metal5
     CHECK keep-out wiring          PASS 1810225 wire and via shapes of 58418 routed signal nets read, none in the square
 
-The check read the whole final database in 33 s.
+On T59's ECO database it passes as well, with 2,071,041 wire and via
+shapes of 63,597 routed signal nets read. The check read the whole final
+database in 33 s.
 
 The ECO's moved-cell goal
 =========================
@@ -132,4 +134,5 @@ the ECO's patch stage counts the placed standard cells of the frozen
 database that it starts from, fillers aside (N), and writes the goal as
 the largest count m with 100 m < 3 N to ``eco/cells_moved_goal.toml`` in
 the build folder, which the sign-off configuration includes. For release
-1.0.2's frozen database, N = 58,663 and the goal is 1,759.
+1.0.2's frozen database, N = 58,663 and the goal is 1,759; sign-off counted
+38 moved cells on T59's ECO database.

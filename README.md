@@ -8,8 +8,8 @@ time-domain lanes, each testing one ionospheric delay hypothesis. A host
 MCU drives it over an SPI target. The core runs at 85 MHz with 11 kit
 SRAMs inside a 56-pad ring.
 
-![Routed chip, revision 1 (run T54)](runs/routed_small.png)
-![Routed chip, revision 2 (run T54)](runs/eco_routed_small.png)
+![Routed chip, revision 1 (run T59)](runs/routed_small.png)
+![Routed chip, revision 2 (run T59)](runs/eco_routed_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, registers, SPI
 frame, jobs), `plan.rst` (units, memories, clocking, floorplan, power,
@@ -29,91 +29,99 @@ The design has two databases. Revision 1 is the frozen chip. Revision 2
 is the same routed chip with the second-peak search added by an
 engineering change (ECO, `doc/interface.rst` section 6).
 
-**Release 1.0.1** is commit 7a94dbe. Both databases were built and
-signed off by release run T54, `make signoff THREADS=8 ECO_THREADS=8
-SIGNOFF_J=6 SIGNOFF_ECO_J=8` from an empty build folder at that commit,
-in a fresh checkout beside the project's lock, so both sign-offs
-compared it. It took 4 hours 11 minutes. Run T55, `make eco THREADS=8
-ECO_THREADS=8` from another empty folder at the same commit, gave the
-same database digest at every stage, frozen and ECO
-(`runs/release_1_0_1.digests`, `runs/r17_reproducible_builds.rst`).
+**Release 1.0.2** is commit b64058d. Its flow closes the whole keep-out
+square, 677.376 um on a side, to signal wires on Metal1 to Metal5, and
+its floorplan check reads every routed signal wire and via against the
+square (`runs/r19_keepout_wiring.rst`). Its databases were built in two
+runs, in a fresh checkout beside the project's lock: run T57, `make
+signoff THREADS=8 ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8` from an
+empty build folder at commit 133f53d, whose flow differs from b64058d's
+only in the final stage, and run T59, the same steps at b64058d in T57's
+folder, which redid the final stage and everything after it, frozen and
+ECO. Run T58, `make eco` from another empty folder at 133f53d, gave
+T57's digest at every stage through sizing and at every ECO stage.
 
-- **Revision 1 (frozen):** SIGNOFF OPEN in T54: 28 checks passed, `lock`, `rtl`, `drc` and `lvs` among them, and only the `routing` item `top_layer` open, a `tool:` row in `signoff/pending` for which `make check-route` (item layers) stands in. The project's checks (`check-route`, `clock-report`, `four-state`, `scan-shift`, `current-density`) pass.
-- **Revision 2 (ECO):** SIGNOFF OPEN in T54: 29 checks passed, `lock`, `frozen` (ports, pins, pin order and outline unchanged), `rtl`, `drc`, `lvs` and `goals` among them, and only the same tool row open. Sign-off counts 39 moved cells against its limit of 1,761 (3% of the frozen chip's 58,689 placed cells); a comparison of the two final DEF files shows that all 39 are cells that the ECO resized and legalised anew, the farthest 102 um away. The project's ECO checks (`eco-check-route`, `eco-clock-report`, `eco-four-state`, `eco-scan-shift`, `eco-current-density`) pass.
+- **Revision 1 (frozen):** SIGNOFF OPEN in T59: 28 checks passed, `lock`, `rtl`, `drc` and `lvs` among them, and only the `routing` item `top_layer` open, a `tool:` row in `signoff/pending` for which `make check-route` (item layers) stands in. The project's checks (`check-route`, `clock-report`, `four-state`, `scan-shift`, `current-density`) pass.
+- **Revision 2 (ECO):** SIGNOFF FAIL in T59: 28 checks passed, `lock`, `frozen` (ports, pins, pin order and outline unchanged), `drc`, `lvs`, `equiv` and `goals` among them, the same tool row open, and `rtl` failed (see What is open); a second `--only rtl` run on the same database passed. Sign-off counts 38 moved cells against its limit of 1,759, fewer than 3% of the frozen chip's 58,663 placed standard cells, which the ECO's patch stage derives from the frozen database it starts from (`eco/cells_moved_goal.toml` in the build folder). The project's ECO checks (`eco-check-route`, `eco-clock-report`, `eco-four-state`, `eco-scan-shift`, `eco-current-density`) pass.
 
-`runs/t54_signoff.txt` holds the sign-off summaries, `runs/signoff.csv`
-T54's figures, and `doc/timing_frozen.rst` and `doc/timing_eco.rst` the
+`runs/t59_signoff.txt` holds the sign-off summaries, `runs/signoff.csv`
+T59's figures, and `doc/timing_frozen.rst` and `doc/timing_eco.rst` the
 timing summaries at every corner with the worst paths, generated from
-T54's sign-off output. The hand-off views (`make handoff`) of both
-databases were built from T54's databases, and `make pinout` gave the
+T59's sign-off output. The hand-off views (`make handoff`) of both
+databases were built from T59's databases, and `make pinout` gave the
 committed `doc/pinout.rst` again for both.
 
 **Checking a rebuild.** Every flow stage records the MD5 digest of its
 database's DEF, and synthesis and the final stages that of their
-netlists, in the build folder's figures. After a build from an empty
-folder at commit 7a94dbe with `THREADS=8` and `ECO_THREADS=8` (`make
-signoff`, or `make eco` for the databases alone, then `make
-eco-check-route` for the ECO netlist's figures), `make check-digests`
-compares them with `runs/release_1_0_1.digests` (committed after the
-release, with the records of T54 and T55) and names the first stage
-that differs; `make digests` prints them. Digests at other thread
-counts were not compared. At commit 7a94dbe itself, `make ci` fails its
-digest case, whose folder the checkout's ignore list left out; commit
-f9c74bc moves it and changes nothing else of the flow. Release 1.0 (commit bc8364c, run T49,
-`runs/r16_release_1_0.rst`) signed off OPEN with the same tool row, but
-its flow gave another frozen database on each rebuild: the clock tree
-stage's `optimize_mirroring` took nets of equal length in an order that
-followed their addresses in memory. The flow now mirrors cells by its
-own `mirror_cells`, which makes the same choices in a fixed order.
+netlists, in the build folder's figures. After a build at commit b64058d
+with `THREADS=8` and `ECO_THREADS=8` (`make signoff`, or `make eco` for
+the databases alone, then `make eco-check-route` for the ECO netlist's
+figures), `make check-digests` compares them with
+`runs/release_1_0_2.digests`, T59's, and names the first stage that
+differs; `make digests` prints them. No second build of b64058d itself
+was compared: T58 repeats T57 at 133f53d, where every stage but the
+final one is the same as at b64058d. Digests at other thread counts were not compared. Release
+1.0.1 (commit 7a94dbe, `runs/release_1_0_1.digests`) left a band 1.616 um
+wide along the square's west and south edges open to signal wires.
 
 Runs are listed in `runs/index.rst`.
 
-Databases, GDS and sign-off of run T54 (commit 7a94dbe). Timing is
+Databases, GDS and sign-off of run T59 (commit b64058d). Timing is
 sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
 
 | Target | Specification | Revision 1 (frozen) | Revision 2 (ECO) | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 85 MHz (11.764 ns) | setup +0.231 ns (func, slow) | setup +0.159 ns (func, slow) | met |
-| Hold, every corner | 0 ns | +0.060 ns worst (func and shift, fast) | +0.045 ns worst (fast) | met |
-| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | 1.26, 1.54, 0.95 ns (slow) | 1.24, 1.54, 0.98 ns (slow) | met |
-| Clock pin slew at typical | 150 ps | 119.0 ps worst, 7,193 pins | 108.7 ps worst, 7,791 pins | met |
-| SRAM read path, clock lead | registered at the pins, lead 0.3 to 0.8 ns | met at every corner (`make clock-report`) | met (`make eco-clock-report`) | met |
+| Core clock, slow corner | 85 MHz (11.764 ns) | setup +0.369 ns (func, slow) | setup +0.486 ns (func, slow) | met |
+| Hold, every corner | 0 ns | +0.058 ns worst (shift, fast) | +0.052 ns worst (fast) | met |
+| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | 1.19, 1.43, 1.03 ns (slow) | 1.19, 1.43, 1.09 ns (slow) | met |
+| Clock pin slew at typical | 150 ps | 107.5 ps worst, 7,193 pins | 107.5 ps worst, 7,791 pins | met |
+| SRAM read path, clock lead | registered at the pins, lead 0.3 to 0.8 ns at the slow corner | met at the slow corner, where the plan sets it: 0.390 to 0.587 ns (`make clock-report`; typical 0.250 to 0.374 ns and fast 0.174 to 0.258 ns reported) | the same at the slow corner, 0.390 to 0.587 ns (`make eco-clock-report`) | met |
 | Scan shift at 25 MHz | 40% port budgets, 4 chains within 1% | `make scan-shift` passes, chains 1,797 to 1,798 | `make eco-scan-shift` passes, chains 1,945 to 1,948 | met |
-| Second peak | no cycle added to a cell; moved cells under 3% | -- | 239,659 cycles a cell with the search; 39 cells moved by sign-off's count (limit 1,761), all of them resized | met |
-| Cell count | 33,000 estimated (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,689 placed (1,077,452 um2) with scan, tree, repair, hold and tie cells | 63,968 placed (1,165,913 um2) | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
+| Second peak | no cycle added to a cell; moved cells under 3% | -- | 239,659 cycles a cell with the search; 38 cells moved by sign-off's count, against its limit of 1,759 | met |
+| Cell count | 33,000 estimated (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,663 placed (1,077,191 um2) with scan, tree, repair, hold and tie cells | 63,904 placed (1,165,117 um2) | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
 | Utilization | 52% at the start | 51.6% at synthesis, 54.6% placed | 52.2% at synthesis, 55.3% placed | met |
 | Cycles of one satellite-Doppler cell | at most 242,000 | 239,659 | 239,659 | met |
 | Cycles of one lane hypothesis | at most 8,200 | 8,197 | 8,197 | met |
 | Die | square, seal ring, QFN-56; at most 16,913,808 um2 | 4,112.64 um square, 56 pads, seal ring and fill in the GDS | the same; ports, pins, pin order and outline unchanged (`frozen`) | met |
 | Routing | no overflow, clean | 0 overflow, 0 router markers, 0 antenna nets | 0 router markers, 0 antenna nets | met |
-| Keep-out | a fifth of the core side, empty | 677.4 um square, empty | 677.4 um square, empty | met |
+| Keep-out | a fifth of the core side, no cells and no signal wires; power straps may cross | 677.376 um square: no cell, Metal1 to Metal5 obstructed over all of it, none of 1,810,225 wire and via shapes of 58,418 routed signal nets in it; only TopMetal1 and TopMetal2 straps cross it (`make check-route`, items keep-out and keep-out wiring) | the same square: none of 2,071,041 shapes of 63,597 routed signal nets in it (`make eco-check-route`) | met |
 | Static IR drop | 3% per rail | 1.21% worst | 1.21% worst | met |
 | Power-grid current density | LEF DC limits | worst 0.545 of the limit, VDD Metal1 | worst 0.546, VDD Metal1 | met |
 | Electrical | Liberty and SDC limits | 19 of 19 items | 19 of 19 items | met |
 | LVS | clean | 25 of 25 items | 25 of 25 items | met |
 | DRC | clean | KLayout rules and density, 0 markers; the GDS equal to the database | the same, 0 markers | met |
-| Power | estimate | 113.4 mW on the load-phase workload (an estimate) | 113.7 mW (an estimate) | recorded |
+| Power | estimate | 113.4 mW on the load-phase workload (an estimate) | 113.8 mW (an estimate) | recorded |
 
 ## What is open
 
 - The `routing` item `top_layer` counts the signal pads' TopMetal2 bond
   pads as wires: a `tool:` row, with `make check-route` (item layers)
-  standing in. Tried again with signoff 1.6d on both databases of T54:
+  standing in. Tried again with signoff 1.6d on both databases of T59:
   it fails the same way, as on every database since T24. The row in
   `signoff/pending` covers both configurations. Nothing else is open in
-  either sign-off of release 1.0.1.
-- The `rtl` check's verdict: on the databases of T16, E4 and E10 and on
-  a rebuild of release 1.0, the check left its second reading of the
-  RTL (as written) for a third, optimised one, whose merged and narrowed
-  registers have no partner in the netlist, and failed, each time after
-  37 minutes or more. Thirteen `--only rtl` runs on T50's and T52's
-  frozen databases, two on T55's ECO database and the sign-offs of T50
-  and T54 passed on the second reading, at patience 1, 4 and 12, alone,
-  beside builds and starved of processor time, so the failure was not
-  reproduced and its cause is not known
-  (`runs/r18_rtl_check.rst`). `patience` is 12 in both configurations
-  as a margin whose effect no run has shown. It has no row in
-  `signoff/pending`, since the check passes.
+  either sign-off of release 1.0.2.
+- The keep-out's obstruction lies on the exact square, whose edge at
+  3,072.384 um is off the 5 nm manufacturing grid, and the grid
+  generator ends the 180 Metal1 rails west of it at 3,072.164 um. The
+  final stage moves those ends onto the grid on the routed database
+  (`snap_supply_shapes` in `flow/final.tcl`, 180 edges in T59). An
+  obstruction edge rounded down to the grid in the blockages stage would
+  mend the cause; it changes every stage after it and was not built.
+- The `rtl` check failed on T59's ECO database, so revision 2 of
+  release 1.0.2 is not signed off. After 2,861 s the check had left its
+  second reading of the RTL (as written) for a third, optimised one,
+  whose merged and narrowed registers have no partner in the netlist
+  (118 RTL registers and 3 netlist registers unpaired), and found 364
+  registers and 96 SRAM inputs unequal, as on the databases of T16, E4
+  and E10 and on a rebuild of release 1.0. The run shared the machine
+  with the frozen sign-off's LVS and a CI run. `equiv` proved the final
+  netlist equal to the ECO's synthesised one in the same run. The check
+  passed on T59's and T57's frozen databases, in thirteen `--only rtl`
+  runs on T50's and T52's frozen databases, two on T55's ECO database
+  and the sign-offs of T50 and T54, at patience 1, 4 and 12. Its cause
+  is not known (`runs/r18_rtl_check.rst`); a second `--only rtl` run on T59's ECO database, beside that sign-off's DRC and LVS, passed (the run took 23 minutes). It has no row in
+  `signoff/pending`: the check is not shown to be wrong, and a row over
+  a passing item would fail the run.
 - The cell count: tie cells for each tied SRAM pin, the tree's dummy
   loads and buffer chains listed by `make cell-audit` are still in.
 - Mutants: of the survivors of sign-off's draw, three change no output
@@ -140,7 +148,9 @@ This runs the model self-checks, compares the committed bench vectors with
 their generator, runs `signoff` on the sources and the bench (with
 mutants and coverage), runs the spectrum unit test with its check that
 the `sparse` case catches a width mutant of the block exponent logic
-(`make unit`), runs the flow through global placement with its checks,
+(`make unit`), runs the keep-out wiring check on small blocks with a
+signal shape of each kind in the square (`make check-keepout-cases`),
+runs the flow through global placement with its checks,
 and runs `signoff --early` on the placed database. `.ci/run` calls
 it. `make help` lists the single steps.
 
