@@ -1,8 +1,8 @@
 diff --git a/rtl/antthrush_core.sv b/rtl/antthrush_core.sv
-index 0f30b10..4ac70b8 100644
+index 2f633ee..4c6bec0 100644
 --- a/rtl/antthrush_core.sv
 +++ b/rtl/antthrush_core.sv
-@@ -127,6 +127,7 @@ module antthrush_core #(
+@@ -128,6 +128,7 @@ module antthrush_core #(
      logic [13:0]            peak_index;
      logic [31:0]            peak_power;
      logic [31:0]            power_mean;
@@ -10,7 +10,7 @@ index 0f30b10..4ac70b8 100644
      logic [5:0]             peak_exponent;
      logic [LANES*32-1:0]    lane_scores;
      logic [3:0]             best_lane;
-@@ -275,6 +276,7 @@ module antthrush_core #(
+@@ -276,6 +277,7 @@ module antthrush_core #(
          .peak_index      (peak_index),
          .peak_power      (peak_power),
          .power_mean      (power_mean),
@@ -18,7 +18,7 @@ index 0f30b10..4ac70b8 100644
          .peak_exponent   (peak_exponent),
          .lane_score_in   (lane_scores),
          .best_lane_in    (best_lane),
-@@ -459,6 +461,10 @@ module antthrush_core #(
+@@ -462,6 +464,10 @@ module antthrush_core #(
          .power_mean    (power_mean),
          .exponent      (peak_exponent),
          .code_exponent (code_exponent),
@@ -30,7 +30,7 @@ index 0f30b10..4ac70b8 100644
          .load_group    (load_group),
          .load_point    (load_point),
 diff --git a/rtl/antthrush_peak.sv b/rtl/antthrush_peak.sv
-index 6321005..ea17f7e 100644
+index 8d9ebe5..5c06d2e 100644
 --- a/rtl/antthrush_peak.sv
 +++ b/rtl/antthrush_peak.sv
 @@ -1,17 +1,24 @@
@@ -60,7 +60,7 @@ index 6321005..ea17f7e 100644
  );
  
      // =======================================================================
-@@ -128,4 +135,170 @@ module antthrush_peak (
+@@ -140,4 +147,170 @@ module antthrush_peak (
      // sum of 16,384 powers divided by 16,384
      assign power_mean = {sum_high, sum_low[31:14]};
  
@@ -274,7 +274,7 @@ index 366c6be..740e20e 100644
                  middle_value = job_list[access_address[3:0]];
              end else if (access_address == ADDR_BEST_LANE) begin
 diff --git a/rtl/antthrush_spectrum.sv b/rtl/antthrush_spectrum.sv
-index 7717722..296688b 100644
+index 28fe06c..e43be14 100644
 --- a/rtl/antthrush_spectrum.sv
 +++ b/rtl/antthrush_spectrum.sv
 @@ -19,6 +19,10 @@ module antthrush_spectrum (
@@ -288,7 +288,7 @@ index 7717722..296688b 100644
  
      // load unit and code generator
      /* verilator lint_off ASCRANGE */
-@@ -613,12 +617,17 @@ module antthrush_spectrum (
+@@ -619,12 +623,17 @@ module antthrush_spectrum (
      antthrush_peak u_peak (
          .clk           (clk),
          .rst_n         (rst_n),

@@ -11,6 +11,7 @@ module antthrush_broadcast (
 
     // capture banks
     output logic        bcast_read,
+    output logic        bcast_read_last,
     output logic [10:0] bcast_addr,
     input  logic [63:0] l1_rdata,
     input  logic [63:0] l5_rdata,
@@ -78,6 +79,10 @@ module antthrush_broadcast (
             bcast_last    <= last_delayed;
         end
     end
+
+    // The capture banks keep their clock gates open in the cycle after a
+    // read with the same delayed strobe.
+    assign bcast_read_last = read_delayed;
 
     // The bank read registers hold each word pair for the 4 cycles from its
     // bcast_valid, so they drive the lanes directly.

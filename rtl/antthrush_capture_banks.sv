@@ -15,6 +15,8 @@ module antthrush_capture_banks (
 
     // broadcast, both banks
     input  logic        bcast_read,
+    // the broadcast's read strobe one cycle later
+    input  logic        bcast_read_last,
     input  logic [10:0] bcast_addr,
 
     // load, CAP_L5 only
@@ -30,7 +32,6 @@ module antthrush_capture_banks (
     logic        l5_men;
     logic [10:0] l1_bank_addr;
     logic [10:0] l5_bank_addr;
-    logic        l1_read_last;
     logic        l5_read_last;
     logic        l1_active;
     logic        l5_active;
@@ -55,18 +56,17 @@ module antthrush_capture_banks (
     // -----------------------------------------------------------------------
 
     // The gate must stay open in the cycle after a read, when the bank
-    // port's read register takes DOUT.
+    // port's read register takes DOUT. CAP_L1 is read by the broadcast
+    // only, whose own delayed strobe serves.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            l1_read_last <= 1'b0;
             l5_read_last <= 1'b0;
         end else begin
-            l1_read_last <= bcast_read;
             l5_read_last <= bcast_read || l5_read;
         end
     end
 
-    assign l1_active = l1_men || l1_read_last;
+    assign l1_active = l1_men || bcast_read_last;
     assign l5_active = l5_men || l5_read_last;
 
     // -----------------------------------------------------------------------

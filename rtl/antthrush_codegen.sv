@@ -22,7 +22,7 @@ module antthrush_codegen (
 
     logic             busy;
     logic [10:0]      group;
-    logic [12:0]      remainder;
+    logic [12:3]      remainder;
     logic             step_five;
     logic [5:0]       chips;
     logic [7:0][2:0]  chip_offset;
@@ -34,10 +34,10 @@ module antthrush_codegen (
     logic [9:0]       cosine;
     logic [9:0]       sine;
     logic [7:0]       point_negative;
-    logic [9:0]       cosine_positive;
+    logic [9:1]       cosine_positive;
     logic [9:0]       cosine_negative;
-    logic [9:0]       sine_positive;
-    logic [9:0]       sine_negative;
+    logic [8:1]       sine_positive;
+    logic [8:0]       sine_negative;
 
     // -----------------------------------------------------------------------
     // Chip position
@@ -47,10 +47,11 @@ module antthrush_codegen (
     // remainder is 8g x 5115 mod 8192 for group g, so the group's first chip
     // advances by 4, plus 1 when remainder + 8152 carries. Group 1,639
     // covers chips 8,186 to 8,191, the only window across chip 8,190,
-    // where XA restarts.
+    // where XA restarts. remainder steps by 40 from 0, so its low three
+    // bits stay 0 and are not held.
     localparam logic [10:0] XA_WRAP_GROUP = 11'd1639;
 
-    assign step_five = remainder >= 13'd40;
+    assign step_five = {remainder, 3'd0} >= 13'd40;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -63,7 +64,7 @@ module antthrush_codegen (
             remainder <= '0;
         end else if (busy) begin
             group     <= group + 11'd1;
-            remainder <= remainder - 13'd40;
+            remainder <= remainder - 10'd5;
             if (group == 11'd2047) begin
                 busy <= 1'b0;
             end
@@ -82,7 +83,7 @@ module antthrush_codegen (
     );
 
     for (genvar k = 0; k < 8; k++) begin : g_chip
-        assign chip_offset[k] = 3'((17'(remainder) + 17'(5115 * k)) >> 13);
+        assign chip_offset[k] = 3'((17'({remainder, 3'd0}) + 17'(5115 * k)) >> 13);
         assign chip_value[k]  = chips[chip_offset[k]];
     end
 
@@ -151,19 +152,24 @@ module antthrush_codegen (
             codegen_group   <= group;
             code_done       <= codegen_valid && (codegen_group == 11'd2047);
             point_negative  <= chip_value;
-            cosine_positive <= cosine;
+            cosine_positive <= cosine[9:1];
             cosine_negative <= -cosine;
-            sine_positive   <= sine;
-            sine_negative   <= -sine;
+            sine_positive   <= sine[8:1];
+            sine_negative   <= 9'(-sine);
         end
     end
 
     // A chip of 1 is the negative level. Points are 32 times (C, S), at most
-    // 8,192 in magnitude.
+    // 8,192 in magnitude. A value and its negative have the same bit 0, so
+    // the positive values take it from the negative ones. S lies in 0 to
+    // 256, so S has bit 9 clear and -S has bits 9 and 8 equal; neither is
+    // held twice.
     for (genvar k = 0; k < 8; k++) begin : g_output
         assign codegen_point[k] = point_negative[k]
-                                ? {cosine_negative[9], cosine_negative, 5'd0, sine_negative[9], sine_negative, 5'd0}
-                                : {cosine_positive[9], cosine_positive, 5'd0, sine_positive[9], sine_positive, 5'd0};
+                                ? {cosine_negative[9], cosine_negative, 5'd0,
+                                   {2{sine_negative[8]}}, sine_negative, 5'd0}
+                                : {cosine_positive[9], cosine_positive, cosine_negative[0], 5'd0,
+                                   2'b00, sine_positive, sine_negative[0], 5'd0};
     end
 
 endmodule

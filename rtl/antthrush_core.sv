@@ -99,6 +99,7 @@ module antthrush_core #(
     logic [63:0]            cap_l5_wdata;
     logic                   bcast_start;
     logic                   bcast_read;
+    logic                   bcast_read_last;
     logic [10:0]            bcast_addr;
     logic                   l5_read;
     logic [10:0]            l5_addr;
@@ -376,37 +377,39 @@ module antthrush_core #(
     );
 
     antthrush_capture_banks u_capture_banks (
-        .clk          (core_clk),
-        .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
-        .cap_write    (cap_write),
-        .cap_addr     (cap_addr),
-        .cap_l1_wdata (cap_l1_wdata),
-        .cap_l5_wdata (cap_l5_wdata),
-        .bcast_read   (bcast_read),
-        .bcast_addr   (bcast_addr),
-        .l5_read      (l5_read),
-        .l5_addr      (l5_addr),
-        .l1_rdata     (l1_rdata),
-        .l5_rdata     (l5_rdata)
+        .clk             (core_clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .cap_write       (cap_write),
+        .cap_addr        (cap_addr),
+        .cap_l1_wdata    (cap_l1_wdata),
+        .cap_l5_wdata    (cap_l5_wdata),
+        .bcast_read      (bcast_read),
+        .bcast_read_last (bcast_read_last),
+        .bcast_addr      (bcast_addr),
+        .l5_read         (l5_read),
+        .l5_addr         (l5_addr),
+        .l1_rdata        (l1_rdata),
+        .l5_rdata        (l5_rdata)
     );
 
     // the first word pair reaches the lanes three cycles after round_start
     assign bcast_start = round_start;
 
     antthrush_broadcast u_broadcast (
-        .clk         (core_clk),
-        .rst_n       (core_rst_n),
-        .bcast_start (bcast_start),
-        .bcast_read  (bcast_read),
-        .bcast_addr  (bcast_addr),
-        .l1_rdata    (l1_rdata),
-        .l5_rdata    (l5_rdata),
-        .bcast_valid (bcast_valid),
-        .bcast_first (bcast_first),
-        .bcast_last  (bcast_last),
-        .bcast_l1    (bcast_l1),
-        .bcast_l5    (bcast_l5)
+        .clk             (core_clk),
+        .rst_n           (core_rst_n),
+        .bcast_start     (bcast_start),
+        .bcast_read      (bcast_read),
+        .bcast_read_last (bcast_read_last),
+        .bcast_addr      (bcast_addr),
+        .l1_rdata        (l1_rdata),
+        .l5_rdata        (l5_rdata),
+        .bcast_valid     (bcast_valid),
+        .bcast_first     (bcast_first),
+        .bcast_last      (bcast_last),
+        .bcast_l1        (bcast_l1),
+        .bcast_l5        (bcast_l5)
     );
 
     // =======================================================================

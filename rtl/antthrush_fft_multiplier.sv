@@ -185,19 +185,24 @@ module antthrush_fft_multiplier (
         imag_sums = compress(imag_rows);
     end
 
-    logic [1:0][WIDTH-1:0] real_saved;
+    // The sign constant leaves bit WIDTH-1 of the real part's first sum
+    // word always set (a proof over all operands), so that bit is not held.
     logic [1:0][WIDTH-1:0] imag_saved;
+    logic [WIDTH-2:0]      real_saved_first;
+    logic [WIDTH-1:0]      real_saved_second;
     logic [4:0]            shift_saved;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            real_saved  <= '0;
-            imag_saved  <= '0;
-            shift_saved <= '0;
+            real_saved_first  <= '0;
+            real_saved_second <= '0;
+            imag_saved        <= '0;
+            shift_saved       <= '0;
         end else begin
-            real_saved  <= real_sums;
-            imag_saved  <= imag_sums;
-            shift_saved <= shift;
+            real_saved_first  <= real_sums[0][WIDTH-2:0];
+            real_saved_second <= real_sums[1];
+            imag_saved        <= imag_sums;
+            shift_saved       <= shift;
         end
     end
 
@@ -217,7 +222,7 @@ module antthrush_fft_multiplier (
             product_real <= '0;
             product_imag <= '0;
         end else begin
-            product_real <= aligned(real_saved[0] + real_saved[1], shift_saved);
+            product_real <= aligned({1'b1, real_saved_first} + real_saved_second, shift_saved);
             product_imag <= aligned(imag_saved[0] + imag_saved[1], shift_saved);
         end
     end

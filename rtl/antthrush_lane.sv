@@ -54,10 +54,10 @@ module antthrush_lane (
     logic signed [6:0]        l1_sum_q;
     logic signed [6:0]        l5_sum_i;
     logic signed [6:0]        l5_sum_q;
-    logic signed [7:0]        step_a_i;
-    logic signed [7:0]        step_a_q;
-    logic signed [7:0]        step_b_i;
-    logic signed [7:0]        step_b_q;
+    logic [7:1]               step_a_i;
+    logic [7:1]               step_a_q;
+    logic [7:2]               step_b_i;
+    logic [7:2]               step_b_q;
     logic                     step_valid;
     logic                     step_first;
     logic                     step_last;
@@ -159,6 +159,9 @@ module antthrush_lane (
         .sum_q    (l5_sum_q)
     );
 
+    // Both band sums are even (12 + 4x + 2y), so their sum and difference
+    // have bit 0 clear and the same bit 1: the sum holds bits 7 to 1, the
+    // difference bits 7 to 2 and takes bit 1 from the sum.
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             step_a_i   <= '0;
@@ -169,10 +172,10 @@ module antthrush_lane (
             step_first <= 1'b0;
             step_last  <= 1'b0;
         end else begin
-            step_a_i   <= 8'(l5_sum_i) + 8'(l1_sum_i);
-            step_a_q   <= 8'(l5_sum_q) + 8'(l1_sum_q);
-            step_b_i   <= 8'(l5_sum_i) - 8'(l1_sum_i);
-            step_b_q   <= 8'(l5_sum_q) - 8'(l1_sum_q);
+            step_a_i   <= 7'((8'(l5_sum_i) + 8'(l1_sum_i)) >> 1);
+            step_a_q   <= 7'((8'(l5_sum_q) + 8'(l1_sum_q)) >> 1);
+            step_b_i   <= 6'((8'(l5_sum_i) - 8'(l1_sum_i)) >> 2);
+            step_b_q   <= 6'((8'(l5_sum_q) - 8'(l1_sum_q)) >> 2);
             step_valid <= sample_valid;
             step_first <= sample_valid && sample_first;
             step_last  <= sample_valid && sample_last;
@@ -221,16 +224,16 @@ module antthrush_lane (
     logic        swap_b;
 
     assign add_a_i = operand(sum_a_i, clear, absolute_next)
-                   + (blend_next ? gain(sum_a_q) : increment(step_a_i, step_valid))
+                   + (blend_next ? gain(sum_a_q) : increment({step_a_i, 1'b0}, step_valid))
                    + 21'(absolute_next && sum_a_i[20]);
     assign add_b_i = operand(sum_b_i, clear, absolute_next)
-                   + (blend_next ? gain(sum_b_q) : increment(step_b_i, step_valid))
+                   + (blend_next ? gain(sum_b_q) : increment({step_b_i, step_a_i[1], 1'b0}, step_valid))
                    + 21'(absolute_next && sum_b_i[20]);
     assign add_a_q = (difference_next ? unsigned'(sum_a_q) >> 1 : operand(sum_a_q, clear, absolute_next))
-                   + (difference_next ? ~(unsigned'(sum_a_i) >> 3) : increment(step_a_q, step_valid))
+                   + (difference_next ? ~(unsigned'(sum_a_i) >> 3) : increment({step_a_q, 1'b0}, step_valid))
                    + 21'((absolute_next && sum_a_q[20]) || difference_next);
     assign add_b_q = (difference_next ? unsigned'(sum_b_q) >> 1 : operand(sum_b_q, clear, absolute_next))
-                   + (difference_next ? ~(unsigned'(sum_b_i) >> 3) : increment(step_b_q, step_valid))
+                   + (difference_next ? ~(unsigned'(sum_b_i) >> 3) : increment({step_b_q, step_a_q[1], 1'b0}, step_valid))
                    + 21'((absolute_next && sum_b_q[20]) || difference_next);
 
     assign swap_a = absolute_next && !larger_first(sum_a_i, sum_a_q);

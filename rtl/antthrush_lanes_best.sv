@@ -15,7 +15,8 @@ module antthrush_lanes_best #(
 );
 
     // Candidates are in lane order and a later one must be strictly higher,
-    // so a tie goes to the lowest lane. Missing lanes score 0 and never win.
+    // so a tie goes to the lowest lane. Missing lanes score 0 and never win;
+    // their lane number is 0, so no lane number has a bit that no lane has.
     logic [3:0][20:0] score;
     logic [3:0][3:0]  lane;
 
@@ -25,10 +26,11 @@ module antthrush_lanes_best #(
     for (genvar index = 0; index < 3; index++) begin : g_candidate
         if (index < COUNT) begin : g_present
             assign score[index+1] = scores[21*index +: 21];
+            assign lane[index+1]  = 4'(FIRST + index);
         end else begin : g_absent
             assign score[index+1] = '0;
+            assign lane[index+1]  = '0;
         end
-        assign lane[index+1] = 4'(FIRST + index);
     end
 
     logic [20:0] low_score;

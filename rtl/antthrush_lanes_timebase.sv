@@ -147,7 +147,10 @@ module antthrush_lanes_timebase (
 
     // Code steps are j x rate for j = 1, 2, 3 in 2^-12 chips, carrier steps
     // the same in 2^-10 cycles, both truncated. They are registered so that
-    // the lanes see a register and not the 34-bit adder.
+    // the lanes see a register and not the 34-bit adder. The single step is
+    // the double step shifted down by one bit, so only the double step is
+    // held, one bit wider for the carrier, and the single step is wired from
+    // it: no two flip-flops hold the same bit.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [33:0] l1_code_triple;
     logic [33:0] l5_code_triple;
@@ -160,18 +163,40 @@ module antthrush_lanes_timebase (
     assign l1_carrier_triple = l1_phase_rate + {l1_phase_rate[30:0], 1'b0};
     assign l5_carrier_triple = l5_phase_rate + {l5_phase_rate[30:0], 1'b0};
 
+    logic [13:0] l1_code_step3;
+    logic [13:0] l5_code_step3;
+    logic [12:0] l1_code_step2;
+    logic [12:0] l5_code_step2;
+    logic [9:0]  l1_carrier_step3;
+    logic [9:0]  l5_carrier_step3;
+    logic [10:0] l1_carrier_step2;
+    logic [10:0] l5_carrier_step2;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            l1_code_steps    <= '0;
-            l5_code_steps    <= '0;
-            l1_carrier_steps <= '0;
-            l5_carrier_steps <= '0;
+            l1_code_step3    <= '0;
+            l5_code_step3    <= '0;
+            l1_code_step2    <= '0;
+            l5_code_step2    <= '0;
+            l1_carrier_step3 <= '0;
+            l5_carrier_step3 <= '0;
+            l1_carrier_step2 <= '0;
+            l5_carrier_step2 <= '0;
         end else begin
-            l1_code_steps    <= {l1_code_triple[33:20], l1_chip_rate[31:19], l1_chip_rate[31:20]};
-            l5_code_steps    <= {l5_code_triple[33:20], l5_chip_rate[31:19], l5_chip_rate[31:20]};
-            l1_carrier_steps <= {l1_carrier_triple[31:22], l1_phase_rate[30:21], l1_phase_rate[31:22]};
-            l5_carrier_steps <= {l5_carrier_triple[31:22], l5_phase_rate[30:21], l5_phase_rate[31:22]};
+            l1_code_step3    <= l1_code_triple[33:20];
+            l5_code_step3    <= l5_code_triple[33:20];
+            l1_code_step2    <= l1_chip_rate[31:19];
+            l5_code_step2    <= l5_chip_rate[31:19];
+            l1_carrier_step3 <= l1_carrier_triple[31:22];
+            l5_carrier_step3 <= l5_carrier_triple[31:22];
+            l1_carrier_step2 <= l1_phase_rate[31:21];
+            l5_carrier_step2 <= l5_phase_rate[31:21];
         end
     end
+
+    assign l1_code_steps    = {l1_code_step3, l1_code_step2, l1_code_step2[12:1]};
+    assign l5_code_steps    = {l5_code_step3, l5_code_step2, l5_code_step2[12:1]};
+    assign l1_carrier_steps = {l1_carrier_step3, l1_carrier_step2[9:0], l1_carrier_step2[10:1]};
+    assign l5_carrier_steps = {l5_carrier_step3, l5_carrier_step2[9:0], l5_carrier_step2[10:1]};
 
 endmodule

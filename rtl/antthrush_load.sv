@@ -53,10 +53,9 @@ module antthrush_load (
     logic              selected_valid;
     logic [7:0][3:0]   first_product_samples;
     logic [7:0][3:0]   second_product_samples;
-    logic [3:0][4:0]   first_real_held;
-    logic [3:0][4:0]   first_imaginary_held;
-    logic [3:0][4:0]   second_real_held;
-    logic [3:0][4:0]   second_imaginary_held;
+    logic [3:0]        first_term_phase;
+    logic [3:0]        second_term_phase;
+    logic              second_term_enable;
     logic              terms_valid;
     logic [3:0][4:0]   first_real;
     logic [3:0][4:0]   first_imaginary;
@@ -64,8 +63,9 @@ module antthrush_load (
     logic [3:0][4:0]   second_imaginary;
     logic [7:0][6:0]   folded_i;
     logic [7:0][6:0]   folded_q;
-    logic [7:0][6:0]   point_i;
-    logic [7:0][6:0]   point_q;
+    logic [7:0][6:1]   point_i;
+    logic [7:0][6:1]   point_q;
+    logic              point_parity;
 
     // -----------------------------------------------------------------------
     // CAP_L5 reads, first and second half alternately
@@ -220,7 +220,7 @@ module antthrush_load (
     );
 
     antthrush_load_carrier u_first_carrier (
-        .phase           (first_phase_held),
+        .phase           (first_term_phase),
         .enable          (1'b1),
         .real_terms      (first_real),
         .imaginary_terms (first_imaginary)
@@ -228,8 +228,8 @@ module antthrush_load (
 
     // FOLD 1 is already a half turn in second_phase, FOLD 2 and 3 drop the half
     antthrush_load_carrier u_second_carrier (
-        .phase           (second_phase_held),
-        .enable          (!fold[1]),
+        .phase           (second_term_phase),
+        .enable          (second_term_enable),
         .real_terms      (second_real),
         .imaginary_terms (second_imaginary)
     );
@@ -238,24 +238,25 @@ module antthrush_load (
     // Table terms
     // -----------------------------------------------------------------------
 
-    // The table products are registered before the wipe-off sums, which
-    // select among them by sample.
+    // The phases and the second table's enable are registered beside the
+    // samples, and the tables that follow them feed the wipe-off sums, which
+    // select among the table terms by sample. The terms of one table share
+    // bits (x, 3x, -x and -3x are all odd or all even), so a register per
+    // term would hold the same bit several times.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_product_samples  <= '0;
             second_product_samples <= '0;
-            first_real_held        <= '0;
-            first_imaginary_held   <= '0;
-            second_real_held       <= '0;
-            second_imaginary_held  <= '0;
+            first_term_phase       <= '0;
+            second_term_phase      <= '0;
+            second_term_enable     <= 1'b0;
             terms_valid            <= 1'b0;
         end else begin
             first_product_samples  <= first_selected;
             second_product_samples <= second_selected;
-            first_real_held        <= first_real;
-            first_imaginary_held   <= first_imaginary;
-            second_real_held       <= second_real;
-            second_imaginary_held  <= second_imaginary;
+            first_term_phase       <= first_phase_held;
+            second_term_phase      <= second_phase_held;
+            second_term_enable     <= !fold[1];
             terms_valid            <= selected_valid;
         end
     end
@@ -273,14 +274,14 @@ module antthrush_load (
         assign first_nibble  = first_product_samples[k];
         assign second_nibble = second_product_samples[k];
 
-        assign folded_i[k] = 7'($signed(first_real_held[first_nibble[1:0]]))
-                           + 7'($signed(first_imaginary_held[{!first_nibble[3], first_nibble[2]}]))
-                           + 7'($signed(second_real_held[second_nibble[1:0]]))
-                           + 7'($signed(second_imaginary_held[{!second_nibble[3], second_nibble[2]}]));
-        assign folded_q[k] = 7'($signed(first_imaginary_held[first_nibble[1:0]]))
-                           + 7'($signed(first_real_held[first_nibble[3:2]]))
-                           + 7'($signed(second_imaginary_held[second_nibble[1:0]]))
-                           + 7'($signed(second_real_held[second_nibble[3:2]]));
+        assign folded_i[k] = 7'($signed(first_real[first_nibble[1:0]]))
+                           + 7'($signed(first_imaginary[{!first_nibble[3], first_nibble[2]}]))
+                           + 7'($signed(second_real[second_nibble[1:0]]))
+                           + 7'($signed(second_imaginary[{!second_nibble[3], second_nibble[2]}]));
+        assign folded_q[k] = 7'($signed(first_imaginary[first_nibble[1:0]]))
+                           + 7'($signed(first_real[first_nibble[3:2]]))
+                           + 7'($signed(second_imaginary[second_nibble[1:0]]))
+                           + 7'($signed(second_real[second_nibble[3:2]]));
     end
 
     // -----------------------------------------------------------------------
@@ -292,13 +293,17 @@ module antthrush_load (
             load_valid <= 1'b0;
             load_group <= '0;
             load_done  <= 1'b0;
-            point_i    <= '0;
-            point_q    <= '0;
+            point_i      <= '0;
+            point_q      <= '0;
+            point_parity <= 1'b0;
         end else begin
             load_valid <= terms_valid;
             load_done  <= load_valid && (load_group == 11'd2047);
-            point_i    <= folded_i;
-            point_q    <= folded_q;
+            for (int k = 0; k < 8; k++) begin
+                point_i[k] <= folded_i[k][6:1];
+                point_q[k] <= folded_q[k][6:1];
+            end
+            point_parity <= folded_i[0][0];
             if (load_start) begin
                 load_group <= '0;
             end else if (load_valid) begin
@@ -308,9 +313,12 @@ module antthrush_load (
     end
 
     // Points leave as 16-bit values 256 times the folded sum, at most 10,752
-    // in magnitude, so the first butterfly stage cannot overflow.
+    // in magnitude, so the first butterfly stage cannot overflow. Bit 0 of
+    // every sum, I and Q alike, is the parity of the four table terms' low
+    // bits, the same for all eight points, so one register holds it.
     for (genvar k = 0; k < 8; k++) begin : g_output
-        assign load_point[k] = {point_i[k][6], point_i[k], 8'd0, point_q[k][6], point_q[k], 8'd0};
+        assign load_point[k] = {point_i[k][6], point_i[k], point_parity, 8'd0,
+                                point_q[k][6], point_q[k], point_parity, 8'd0};
     end
 
 endmodule

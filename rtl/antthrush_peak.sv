@@ -19,25 +19,121 @@ module antthrush_peak (
     // =======================================================================
 
     // v^2 = m^2 + s (2m + 1) with m = v XOR s, so the square is a symmetric
-    // partial-product array with no negation.
+    // partial-product array with no negation. A Dadda tree reduces it to
+    // two rows and one adder sums them. The tree is written out bit by bit,
+    // with every column's height fixed at elaboration, so that synthesis
+    // keeps its full adders and an equivalence proof can follow them.
+    localparam int SQUARE_WIDTH  = 31;
+    localparam int SQUARE_DEPTH  = 12;
+    localparam int SQUARE_LEVELS = 4;
+    localparam int SQUARE_TARGETS [SQUARE_LEVELS] = '{6, 4, 3, 2};
+
     function automatic logic [31:0] square(input logic [15:0] value);
-        logic        sign;
-        logic [14:0] magnitude;
-        logic [31:0] total;
+        logic                                      sign;
+        logic [14:0]                               magnitude;
+        logic [SQUARE_WIDTH-1:0][SQUARE_DEPTH-1:0] column_bits;
+        logic [SQUARE_WIDTH-1:0][SQUARE_DEPTH-1:0] next_bits;
+        int                                        height [SQUARE_WIDTH];
+        int                                        next_height [SQUARE_WIDTH];
+        int                                        carries;
+        int                                        excess;
+        int                                        full_adders;
+        int                                        half_adders;
+        int                                        used;
+        int                                        column;
+        logic                                      first;
+        logic                                      second;
+        logic                                      third;
+        logic [SQUARE_WIDTH-1:0]                   upper_row;
+        logic [SQUARE_WIDTH-1:0]                   lower_row;
         sign = value[15];
         magnitude = value[14:0] ^ {15{sign}};
-        total = sign ? {16'd0, magnitude, 1'b1} : 32'd0;
-        for (int first = 0; first < 15; first++) begin
-            total = total + (32'(magnitude[first]) << (2 * first));
-            for (int second = first + 1; second < 15; second++) begin
-                total = total + (32'(magnitude[first] & magnitude[second]) << (first + second + 1));
+        column_bits = '0;
+        for (int index = 0; index < SQUARE_WIDTH; index++) begin
+            height[index] = 0;
+        end
+        // s (2m + 1): bit 0 is s, bit k is s AND m[k-1]
+        column_bits[0][0] = sign;
+        height[0] = 1;
+        for (int index = 1; index < 16; index++) begin
+            column_bits[index][height[index]] = sign & magnitude[index - 1];
+            height[index] = height[index] + 1;
+        end
+        // m^2: m[i] at 2i, and m[i] AND m[j] for i < j at i + j + 1
+        for (int low = 0; low < 15; low++) begin
+            column_bits[2 * low][height[2 * low]] = magnitude[low];
+            height[2 * low] = height[2 * low] + 1;
+            for (int high = low + 1; high < 15; high++) begin
+                column = low + high + 1;
+                column_bits[column][height[column]] = magnitude[low] & magnitude[high];
+                height[column] = height[column] + 1;
             end
         end
-        return total;
+        for (int level = 0; level < SQUARE_LEVELS; level++) begin
+            next_bits = '0;
+            for (int index = 0; index < SQUARE_WIDTH; index++) begin
+                next_height[index] = 0;
+            end
+            carries = 0;
+            for (int index = 0; index < SQUARE_WIDTH; index++) begin
+                excess = height[index] + carries - SQUARE_TARGETS[level];
+                full_adders = excess > 0 ? excess / 2 : 0;
+                half_adders = excess > 0 ? excess % 2 : 0;
+                for (int adder = 0; adder < full_adders; adder++) begin
+                    first = column_bits[index][3 * adder];
+                    second = column_bits[index][3 * adder + 1];
+                    third = column_bits[index][3 * adder + 2];
+                    next_bits[index][next_height[index]] = first ^ second ^ third;
+                    next_height[index] = next_height[index] + 1;
+                    if (index < SQUARE_WIDTH - 1) begin
+                        next_bits[index + 1][next_height[index + 1]] = (first & second) | (third & (first | second));
+                        next_height[index + 1] = next_height[index + 1] + 1;
+                    end
+                end
+                used = 3 * full_adders;
+                if (half_adders > 0) begin
+                    first = column_bits[index][used];
+                    second = column_bits[index][used + 1];
+                    next_bits[index][next_height[index]] = first ^ second;
+                    next_height[index] = next_height[index] + 1;
+                    if (index < SQUARE_WIDTH - 1) begin
+                        next_bits[index + 1][next_height[index + 1]] = first & second;
+                        next_height[index + 1] = next_height[index + 1] + 1;
+                    end
+                    used = used + 2;
+                end
+                for (int rest = used; rest < height[index]; rest++) begin
+                    next_bits[index][next_height[index]] = column_bits[index][rest];
+                    next_height[index] = next_height[index] + 1;
+                end
+                carries = full_adders + half_adders;
+            end
+            column_bits = next_bits;
+            for (int index = 0; index < SQUARE_WIDTH; index++) begin
+                height[index] = next_height[index];
+            end
+        end
+        for (int index = 0; index < SQUARE_WIDTH; index++) begin
+            upper_row[index] = column_bits[index][0];
+            lower_row[index] = column_bits[index][1];
+        end
+        return 32'(upper_row) + 32'(lower_row);
+    endfunction
+
+    // A square has bit 1 clear, and the square of a 16-bit value has bit 31
+    // clear, so each square is held as its bits 30 to 2 and 0.
+    function automatic logic [29:0] held_square(input logic [15:0] value);
+        logic [31:0] total;
+        total = square(value);
+        return {total[30:2], total[0]};
+    endfunction
+
+    function automatic logic [31:0] full_square(input logic [29:0] held);
+        return {1'b0, held[29:1], 1'b0, held[0]};
     endfunction
 
     logic             squares_valid;
-    logic [3:0][31:0] squares;
+    logic [3:0][29:0] squares;
     logic             power_valid;
     logic [31:0]      top_power;
     logic [31:0]      bottom_power;
@@ -50,10 +146,10 @@ module antthrush_peak (
         end else begin
             squares_valid <= valid && !clear;
             if (valid) begin
-                squares[3] <= square(butterfly_out[63:48]);
-                squares[2] <= square(butterfly_out[47:32]);
-                squares[1] <= square(butterfly_out[31:16]);
-                squares[0] <= square(butterfly_out[15:0]);
+                squares[3] <= held_square(butterfly_out[63:48]);
+                squares[2] <= held_square(butterfly_out[47:32]);
+                squares[1] <= held_square(butterfly_out[31:16]);
+                squares[0] <= held_square(butterfly_out[15:0]);
             end
         end
     end
@@ -66,8 +162,8 @@ module antthrush_peak (
         end else begin
             power_valid <= squares_valid && !clear;
             if (squares_valid) begin
-                top_power    <= squares[3] + squares[2];
-                bottom_power <= squares[1] + squares[0];
+                top_power    <= full_square(squares[3]) + full_square(squares[2]);
+                bottom_power <= full_square(squares[1]) + full_square(squares[0]);
             end
         end
     end
