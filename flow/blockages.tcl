@@ -32,14 +32,20 @@ foreach role [dict keys $banks] {
 
 odb::dbBlockage_create [block] [dbu $kx0] [dbu $ky0] [dbu $kx1] [dbu $ky1]
 
-# The wiring obstruction covers the exact square on every signal layer.
-# The grid, built after it, ends its Metal1 rails and their via stacks at
-# the obstruction, so that only the TopMetal1 and TopMetal2 mesh crosses
-# the square.
+# The wiring obstruction covers the exact square on every signal layer,
+# its edges rounded outward onto the manufacturing grid. The grid, built
+# after it, ends its Metal1 rails and their via stacks at the obstruction,
+# on the grid, so that only the TopMetal1 and TopMetal2 mesh crosses the
+# square.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set obstruction [list \
+    [expr {[dbu [expr {$core_x1 - $keepout_exact}]] / $grid * $grid}] \
+    [expr {[dbu [expr {$core_y1 - $keepout_exact}]] / $grid * $grid}] \
+    [expr {([dbu $kx1] + $grid - 1) / $grid * $grid}] \
+    [expr {([dbu $ky1] + $grid - 1) / $grid * $grid}]]
 foreach layer_name $keepout_layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    odb::dbObstruction_create [block] $layer \
-        [dbu [expr {$core_x1 - $keepout_exact}]] [dbu [expr {$core_y1 - $keepout_exact}]] [dbu $kx1] [dbu $ky1]
+    odb::dbObstruction_create [block] $layer {*}$obstruction
 }
 
 # ===========================================================================
@@ -52,6 +58,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 record blockages keepout_side_um [format %.2f $keepout_side]
 record blockages keepout_box     [join [lmap value $keepout {format %.2f $value}] ,]
+record blockages keepout_obstruction_box [join [lmap value $obstruction {format %.3f [microns $value]}] ,]
 
 # ===========================================================================
 # Lane fences
