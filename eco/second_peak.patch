@@ -1,5 +1,5 @@
 diff --git a/rtl/antthrush_core.sv b/rtl/antthrush_core.sv
-index 2f633ee..4c6bec0 100644
+index dc5ae2d..393419a 100644
 --- a/rtl/antthrush_core.sv
 +++ b/rtl/antthrush_core.sv
 @@ -128,6 +128,7 @@ module antthrush_core #(
@@ -30,7 +30,7 @@ index 2f633ee..4c6bec0 100644
          .load_group    (load_group),
          .load_point    (load_point),
 diff --git a/rtl/antthrush_peak.sv b/rtl/antthrush_peak.sv
-index 8d9ebe5..5c06d2e 100644
+index 3d9f9a5..49fb4f9 100644
 --- a/rtl/antthrush_peak.sv
 +++ b/rtl/antthrush_peak.sv
 @@ -1,17 +1,24 @@
@@ -60,7 +60,7 @@ index 8d9ebe5..5c06d2e 100644
  );
  
      // =======================================================================
-@@ -140,4 +147,170 @@ module antthrush_peak (
+@@ -224,4 +231,170 @@ module antthrush_peak (
      // sum of 16,384 powers divided by 16,384
      assign power_mean = {sum_high, sum_low[31:14]};
  
@@ -274,7 +274,7 @@ index 366c6be..740e20e 100644
                  middle_value = job_list[access_address[3:0]];
              end else if (access_address == ADDR_BEST_LANE) begin
 diff --git a/rtl/antthrush_spectrum.sv b/rtl/antthrush_spectrum.sv
-index 28fe06c..e43be14 100644
+index 7717722..296688b 100644
 --- a/rtl/antthrush_spectrum.sv
 +++ b/rtl/antthrush_spectrum.sv
 @@ -19,6 +19,10 @@ module antthrush_spectrum (
@@ -288,7 +288,7 @@ index 28fe06c..e43be14 100644
  
      // load unit and code generator
      /* verilator lint_off ASCRANGE */
-@@ -619,12 +623,17 @@ module antthrush_spectrum (
+@@ -613,12 +617,17 @@ module antthrush_spectrum (
      antthrush_peak u_peak (
          .clk           (clk),
          .rst_n         (rst_n),

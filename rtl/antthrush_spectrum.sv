@@ -298,18 +298,12 @@ module antthrush_spectrum (
     /* verilator lint_on ASCRANGE */
     logic [3:0][63:0] group_data;
     logic [1:0]       signal_input_mask;
-    // Code points are at most 8,192 in magnitude, so their mask's upper bit
-    // is always clear and only the lower one is held.
-    logic             code_input_mask;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [1:0]       code_group_mask;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0]       code_input_mask;
 
     assign group_write = load_valid || codegen_valid;
     assign group = load_valid ? load_group : codegen_group;
     assign group_points = load_valid ? load_point : codegen_point;
     assign group_data = group_words(group_points, group);
-    assign code_group_mask = group_mask(codegen_point);
 
     // The widths of what was loaded decide the shift of the first stage.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -321,7 +315,7 @@ module antthrush_spectrum (
                 signal_input_mask <= group_mask(load_point) | ((load_group == 11'd0) ? 2'd0 : signal_input_mask);
             end
             if (codegen_valid) begin
-                code_input_mask <= code_group_mask[0] | ((codegen_group == 11'd0) ? 1'b0 : code_input_mask);
+                code_input_mask <= group_mask(codegen_point) | ((codegen_group == 11'd0) ? 2'd0 : code_input_mask);
             end
             assert (!(load_valid && codegen_valid)) else $error("load and code generator groups in one cycle");
         end
@@ -549,7 +543,7 @@ module antthrush_spectrum (
 
     always_comb begin
         if (fft_code) begin
-            first_shift = first_shift_of({1'b0, code_input_mask});
+            first_shift = first_shift_of(code_input_mask);
         end else if (fft_inverse) begin
             first_shift = 2'd0;
         end else begin
