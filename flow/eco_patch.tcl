@@ -1046,10 +1046,30 @@ record eco_patch hold_wns_grt_ns  [format %.3f [sta::worst_slack -min -corner fa
 # estimates after the first round read -1.939 ns on the global routes,
 # and +0.039 ns after the second). The router routes the nets that the
 # round changes within its own session.
+#
+# The resizer stops (RSZ-0074) on a net whose global route does not reach
+# all its pins. On run T63's frozen database the incremental router left
+# u_core.u_regs.read_stage_middle[20], rerouted with the patch's new load,
+# with a route to one of its three loads. The round then starts again on
+# placement estimates, from the repairs already made, and the figures say
+# which estimates it used; any other error stops the stage.
 set held [placed_masters]
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_change
+set round2_estimates global_routing
+if {[catch {repair_change} message]} {
+    if {![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    puts "eco_patch: second repair round on placement estimates after $message"
+    unset_dont_touch [get_cells $fixed_delay_cells]
+    lock_frozen PLACED
+    hold_unchanged 0
+    estimate_parasitics -placement
+    repair_change
+    set round2_estimates placement
+}
+record eco_patch round2_estimates $round2_estimates
 legalize_repairs $held
 global_route -end_incremental -verbose -congestion_report_file $build_dir/eco_patch.congestion2.rpt
 estimate_parasitics -global_routing
