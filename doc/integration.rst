@@ -161,15 +161,14 @@ of writing these items are open:
   stands in and shows that no routed signal wire leaves Metal1 to Metal5.
 - Revision 1 of release 1.0.2 (commit b64058d) is SIGNOFF OPEN with
   only that tool row open, in run T59. Revision 2 is SIGNOFF FAIL in the
-  same run on the ``rtl`` check alone, whose third, optimised reading of
-  the RTL found registers without partners (README, What is open); a
-  second run of that check on the same database passed. T59 finished
-  on a build folder that run T57 had built from empty through the
-  sizing stage. A second build from empty (run T58)
-  repeated T57's digests through sizing and at every ECO stage, at the
-  commit before b64058d, whose flow differs only in the final stage;
-  no second build of b64058d itself was compared. ``make check-digests``
-  compares a rebuild with the committed list, as the README says.
+  same run on the ``rtl`` check alone, whose optimised reading of the RTL
+  found registers without partners; three later full sign-offs of the
+  same database passed that check (README, What is open).
+- The RTL and flow after release 1.0.2 (from commit c5c2507) are not
+  signed off: in run T63 revision 1 fails the shift-mode port skew at the
+  front-end sample registers (1.803 ns against 1.2 ns), which concerns
+  the tester's scan shift, not the board; its scan chains are 1,790 to
+  1,791 registers long. Section 5 gives release 1.0.2's chains.
 - The input and output budgets of section 4 are the sign-off
   constraints' own. The pads' delays into the board load are read from
   the kit's pad library at its three corners. No board-level

@@ -2150,6 +2150,11 @@ Die side                         4,112.64 um          core side + 2 x 362.88 um 
 Die area                         16.914 mm2           4,112.64 um square
 ================================ ==================== =================================
 
+Commits 1823c32 and c5c2507 changed the RTL after freeze, for sign-off's
+``rtl`` check, without changing its function: synthesis then gives 42,217
+cells with 7,163 flip-flops and 736,976 um2, 51.6% of the same core, and
+the core and die above are kept.
+
 8.2 Rows and gaps
 -----------------
 

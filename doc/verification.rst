@@ -405,8 +405,8 @@ routing, with the kit's cell, pad and SRAM models in Icarus Verilog 13.
 
 ``make scan-shift`` (``scripts/scan_shift.py``) first traces every chain
 in the netlist from ``scan_in[i]`` to ``scan_out[i]``, through buffers and
-hold delay cells, and checks that the four chains hold all 7,190 scan
-flops, are equal within 1%, end in the AND gate with ``scan_mode``, and
+hold delay cells, and checks that the four chains hold all scan flops
+(7,163 at commit c5c2507), are equal within 1%, end in the AND gate with ``scan_mode``, and
 have a lockup latch on the launching clock wherever they pass from one
 clock tree to another. It then simulates, at 25 MHz with inputs 16 ns
 after the edge and ``scan_mode`` at 1, a pseudo-random flush of every

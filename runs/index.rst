@@ -89,6 +89,10 @@ T56 rebuild of 1.0.1, keep-out     final   +0.231    0.000     +0.060     0     
 T57 keep-out square closed         signoff +0.369    0.000     +0.058     0         42,361     360   739,573       133f53d [42]_
 T58 second build of T57            eco     +0.369    0.000     +0.058     0         42,361     --    739,573       133f53d [43]_
 T59 release 1.0.2                  signoff +0.369    0.000     +0.058     0         42,361     0     739,573       b64058d [44]_
+T60 T59's ECO, full sign-off       signoff +0.486    0.000     +0.052     0         42,361     0     739,573       b64058d [45]_
+T61 T59's ECO, beside T63          signoff +0.486    0.000     +0.052     0         42,361     0     739,573       b64058d [45]_
+T62 T59's ECO, beside T63          signoff +0.486    0.000     +0.052     0         42,361     0     739,573       b64058d [45]_
+T63 registers, grid, from empty    signoff +0.144    0.000     +0.022     0         42,217     0     736,976       c5c2507 [46]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -258,6 +262,20 @@ T59 release 1.0.2                  signoff +0.369    0.000     +0.058     0     
    +0.052 ns, 38 cells moved against 1,759; SIGNOFF FAIL on rtl alone,
    whose third reading failed after 2,861 s; an --only rtl run on the
    same database passed.
+.. [45] signoff run signoff/antthrush_eco.toml -j 8 on T59's ECO
+   database, as make signoff-eco runs it (figures of that database): T60
+   beside a CI run at nice 19, T61 beside T63's first stages and a CI
+   run, T62 beside T63's routing and closure. All three passed rtl on the
+   reading as written (2,391 s, 2,446 s, 2,486 s) and ended SIGNOFF OPEN
+   with only the tool row open: T59's rtl failure was not reproduced
+   (runs/r20_rtl_readings.rst).
+.. [46] make signoff THREADS=8 ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8
+   from an empty folder. Frozen: SIGNOFF FAIL on clocks (shift-mode port
+   skew 1.803 ns against 1.2 ns at the sample registers), rtl passed with
+   every point proved in 1,286 s, DRC without a marker. The ECO's build
+   stopped in the patch stage (RSZ-0074), which bb9d1a3 mends. An earlier
+   start at 7b91d9c was stopped at the clock tree stage when make unit
+   failed on that commit's RTL.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.
@@ -282,3 +300,5 @@ The records below give the cause and the fix of each decision.
 - `r16_release_1_0.rst`: the release run T49, release 1.0.
 - `r17_reproducible_builds.rst`: stage digests, the mirroring tie-break that made builds from empty differ, and its fix (T50 to T55).
 - `r18_rtl_check.rst`: the rtl check's readings and its verdict under load (T50, T52).
+- `r19_keepout_wiring.rst`: the keep-out closed to signal wires, its check, and the ECO's moved-cell goal (T56 to T59).
+- `r20_rtl_readings.rst`: the rtl check's readings under load, the registers that synthesis and its optimised reading treated differently, the mend in the RTL, and the keep-out obstruction on the grid (T60 to T63).

@@ -159,3 +159,4 @@ sign-off of the same run passed the check in 1,813 s. A second run,
 ``--only rtl -j 2`` on the same ECO database, beside that sign-off's DRC
 and LVS, passed. The cause is still not known.
 
+Record R20 (``runs/r20_rtl_readings.rst``) continues this one.

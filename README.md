@@ -18,12 +18,18 @@ cover them).
 
 ## Status
 
-The RTL is frozen (commit bc9a075, `LANES` = 4): 42,361 standard cells and
-739,573 um2 at synthesis, which at 52% utilization with the 5.180 mm2 of
-SRAMs give a core of 3,386.88 um square (11.471 mm2), a spine channel of
-918.54 um, a top channel of 584.46 um and a die of 4,112.64 um square
+The RTL was frozen at commit bc9a075 (`LANES` = 4): 42,361 standard cells
+and 739,573 um2 at synthesis, which at 52% utilization with the 5.180 mm2
+of SRAMs give a core of 3,386.88 um square (11.471 mm2), a spine channel
+of 918.54 um, a top channel of 584.46 um and a die of 4,112.64 um square
 (16.914 mm2), derived in `doc/plan.rst` section 8.1. After freeze an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. Commits
+1823c32 and c5c2507 changed it for sign-off's `rtl` check
+(`runs/r20_rtl_readings.rst`): no two flip-flops hold the same bit and
+none holds a constant, and the peak unit's squares are a Dadda tree
+written out bit by bit. The function, the testbench and the floorplan are
+unchanged; synthesis gives 42,217 cells (7,163 flip-flops) and
+736,976 um2.
 
 The design has two databases. Revision 1 is the frozen chip. Revision 2
 is the same routed chip with the second-peak search added by an
@@ -64,6 +70,30 @@ final one is the same as at b64058d. Digests at other thread counts were not com
 1.0.1 (commit 7a94dbe, `runs/release_1_0_1.digests`) left a band 1.616 um
 wide along the square's west and south edges open to signal wires.
 
+**Since release 1.0.2.** Commits 1823c32 and c5c2507 (the RTL above),
+7b91d9c (the keep-out obstruction's edges rounded outward onto the 5 nm
+manufacturing grid in the blockages stage, so that the grid generator
+ends its rails on the grid; the final stage's snap of supply shapes is
+gone, kept in `flow/retired/snap_supply_shapes.tcl` as release 1.0.2's
+final stage ran it at b64058d) and bb9d1a3 (the ECO patch stage's second
+repair round) are not a release: their databases are not signed off.
+Run T63, `make signoff` with the settings above from an empty folder at
+c5c2507 (`runs/r20_rtl_readings.rst`):
+
+- **Revision 1 (frozen):** SIGNOFF FAIL on `clocks` alone, with the tool
+  row open and 27 checks passed, among them `rtl` (every point proved in
+  1,286 s, no random runs), `drc` (no marker: no supply shape off the
+  grid), `lvs`, `equiv`, `bench` and `mutants`. Setup +0.144 ns (slow),
+  hold +0.022 ns (fast), 59,645 placed cells, IR 1.22%, 115.3 mW (an
+  estimate). The failed item: the shift-mode port skew at the slow corner
+  is 1.803 ns against 1.2 ns, from the four sample registers
+  `u_capture.sample[0]` to `[3]`, which the clock tree gives no branch
+  of their own. The project's checks of the routed chip pass.
+- **Revision 2 (ECO):** the build stopped in the patch stage (RSZ-0074);
+  commit bb9d1a3 mends that stage, and the ECO database of T63's frozen
+  one is being built and signed off in T63's folder as this is written;
+  its result is not recorded here.
+
 Runs are listed in `runs/index.rst`.
 
 Databases, GDS and sign-off of run T59 (commit b64058d). Timing is
@@ -96,32 +126,26 @@ sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
 
 - The `routing` item `top_layer` counts the signal pads' TopMetal2 bond
   pads as wires: a `tool:` row, with `make check-route` (item layers)
-  standing in. Tried again with signoff 1.6d on both databases of T59:
-  it fails the same way, as on every database since T24. The row in
-  `signoff/pending` covers both configurations. Nothing else is open in
-  either sign-off of release 1.0.2.
-- The keep-out's obstruction lies on the exact square, whose edge at
-  3,072.384 um is off the 5 nm manufacturing grid, and the grid
-  generator ends the 180 Metal1 rails west of it at 3,072.164 um. The
-  final stage moves those ends onto the grid on the routed database
-  (`snap_supply_shapes` in `flow/final.tcl`, 180 edges in T59). An
-  obstruction edge rounded down to the grid in the blockages stage would
-  mend the cause; it changes every stage after it and was not built.
-- The `rtl` check failed on T59's ECO database, so revision 2 of
-  release 1.0.2 is not signed off. After 2,861 s the check had left its
-  second reading of the RTL (as written) for a third, optimised one,
-  whose merged and narrowed registers have no partner in the netlist
-  (118 RTL registers and 3 netlist registers unpaired), and found 364
-  registers and 96 SRAM inputs unequal, as on the databases of T16, E4
-  and E10 and on a rebuild of release 1.0. The run shared the machine
-  with the frozen sign-off's LVS and a CI run. `equiv` proved the final
-  netlist equal to the ECO's synthesised one in the same run. The check
-  passed on T59's and T57's frozen databases, in thirteen `--only rtl`
-  runs on T50's and T52's frozen databases, two on T55's ECO database
-  and the sign-offs of T50 and T54, at patience 1, 4 and 12. Its cause
-  is not known (`runs/r18_rtl_check.rst`); a second `--only rtl` run on T59's ECO database, beside that sign-off's DRC and LVS, passed (the run took 23 minutes). It has no row in
-  `signoff/pending`: the check is not shown to be wrong, and a row over
-  a passing item would fail the run.
+  standing in. Tried again with signoff 1.6d on T59's ECO database in
+  T60 to T62 and on T63's frozen database: it fails the same way, as on
+  every database since T24. The row in `signoff/pending` covers both
+  configurations.
+- Release 1.0.2's revision 2 failed `rtl` in its release run T59 (its
+  optimised reading of the RTL found registers without partners). Three
+  full ECO sign-offs of the same database beside other work (T60 to T62)
+  passed it on the reading as written, in 38.8 to 39.7 minutes of that
+  reading; the failure was not reproduced and the check's files do not
+  say why T59 left that reading. The RTL of c5c2507 gives both readings
+  the same registers and no undecided point (`runs/r20_rtl_readings.rst`);
+  on T63's frozen database the check proved every point in 1,286 s. Two
+  full sign-offs of an ECO database of this RTL are still to be run.
+- T63's frozen database fails the shift-mode port skew (above). In
+  release 1.0.2 the four sample registers hung on a tree below a clone of
+  the front-end clock multiplexer's driver, made by placement's repair,
+  and passed; T63's placement made no such clone. The mend is a branch of
+  their own in the clock tree stage, and then a build of both databases
+  from that stage; the committed stage digests stay those of release
+  1.0.2 (`runs/release_1_0_2.digests`) until then.
 - The cell count: tie cells for each tied SRAM pin, the tree's dummy
   loads and buffer chains listed by `make cell-audit` are still in.
 - Mutants: of the survivors of sign-off's draw, three change no output
