@@ -29,6 +29,87 @@ foreach inst $spi_clock_cells {
     $inst setPlacementStatus FIRM
 }
 
+# ===========================================================================
+# Front-end sample registers
+# ===========================================================================
+
+# The registers behind the fe_data pads stand in groups along the west
+# edge, and a group far from the front-end clock multiplexer ends up on a
+# long leaf of the multiplexer's tree, buffered for its length. In scan
+# shift core_clk reaches them through that tree: in run T63 sample[0] to
+# [3], 1,350 um from the multiplexer, saw the edge 1.80 ns after the mean
+# of the core_clk registers, against sign-off's 1.2 ns. Each group farther
+# than sample_clone_distance from the multiplexer gets a copy of it at the
+# group's centre, on the same three inputs, and the tree builder gives the
+# copy's output a tree of its own. In release 1.0.2 (run T59) placement's
+# repair had made such a copy for the same four registers, and they met
+# the limit.
+proc sample_port_registers {} {
+    set cells {}
+    foreach path [find_timing_paths -from [get_ports {fe_data[*]}] -path_delay max \
+                      -group_path_count 100 -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        if {[get_name $endpoint] eq "D"} {
+            lappend cells [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+        }
+    }
+    return [lsort -unique $cells]
+}
+set fe_mux [[block] findInst $fe_clock_mux]
+if {$fe_mux eq "NULL"} {
+    fail "no front-end clock multiplexer $fe_clock_mux"
+}
+lassign [inst_center $fe_mux] mux_x mux_y
+set sample_registers {}
+foreach inst [sample_port_registers] {
+    lassign [inst_center $inst] x y
+    lappend sample_registers [list $y $x $inst]
+}
+if {[llength $sample_registers] == 0} {
+    fail "no register found behind the fe_data ports"
+}
+set sample_groups {}
+set group {}
+set last_y ""
+foreach entry [lsort -real -index 0 $sample_registers] {
+    lassign $entry y x inst
+    if {$last_y ne "" && $y - $last_y > $sample_group_gap} {
+        lappend sample_groups $group
+        set group {}
+    }
+    lappend group $inst
+    set last_y $y
+}
+lappend sample_groups $group
+set sample_clones 0
+foreach group $sample_groups {
+    lassign [centroid $group] group_x group_y
+    if {hypot($group_x - $mux_x, $group_y - $mux_y) <= $sample_clone_distance} {
+        continue
+    }
+    set clone [odb::dbInst_create [block] [$fe_mux getMaster] fe_clock_mux_copy_$sample_clones]
+    foreach pin {A0 A1 S} {
+        [$clone findITerm $pin] connect [[$fe_mux findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create [block] fe_clk_samples_$sample_clones]
+    [$clone findITerm X] connect $net
+    foreach inst $group {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    set master [$clone getMaster]
+    $clone setLocation [dbu [expr {$group_x - [microns [$master getWidth]] / 2}]] \
+        [dbu [expr {$group_y - [microns [$master getHeight]] / 2}]]
+    $clone setPlacementStatus PLACED
+    puts [format "cts: multiplexer copy %d at (%.1f, %.1f) um for %d sample registers, %.0f um from %s" \
+        $sample_clones $group_x $group_y [llength $group] [expr {hypot($group_x - $mux_x, $group_y - $mux_y)}] $fe_clock_mux]
+    incr sample_clones
+}
+record cts sample_clock_copies $sample_clones
+connect_supplies
+detailed_placement -max_displacement $legalize_displacement
+
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters
 # take at most 8 sinks. The clock gates and multiplexers form a tree of
 # their own, clustered by a few hundred um.

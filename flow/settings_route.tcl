@@ -18,6 +18,14 @@ set cts_gate_cluster_diameter 300
 # delay in front of a clock buffer at the slow corner (ns)
 set clock_balance_passes   {sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_2 0.12}
 
+# Front-end sample registers: the clock multiplexer of fe_clk, and the
+# distance (um) from it beyond which a group of sample port registers gets
+# a copy of it; registers in one group lie within sample_group_gap of the
+# next along the pad edge
+set fe_clock_mux           u_core.u_fe_clock_mux.u_cell
+set sample_clone_distance  500
+set sample_group_gap       200
+
 # Delay cell of the chains below. The shift inputs need none: the tester
 # drives them 16 ns after the core_clk edge, well behind any tree.
 set pad_delay_cell         sg13g2_dlygate4sd3_1
