@@ -192,9 +192,14 @@ of that tree that the repair buffered for length (two ``sg13g2_buf_16``
 and a clock pin buffer). In release 1.0.2 (T59) they hung on a separate
 two-level tree below a clone of the multiplexer's output driver
 (``clonenet_1_u_core.fe_clk_int``, four sinks), which placement's repair
-had made, and were within the limit; in T63 no such clone was made. The
-flow builds no branch of its own for them: that is the next mend, in
-the clock tree stage, and it needs the frozen database built again.
+had made, and were within the limit; in T63 no such clone was made.
+Commit e80655a gives each group of sample registers farther than 500 um
+from the multiplexer a copy of it before the tree builder runs. On T63's
+placed database, in a scratch folder, the clock tree stage made one copy
+for ``sample[0]`` to ``[3]``; with placement parasitics at the slow corner
+they then see the shift edge at 4.31 ns against a core_clk register mean
+of 4.87 ns, where T63's own clock tree stage gave 6.83 ns against
+4.80 ns. Nothing after that stage was built with it.
 
 The ECO's build stopped in the patch stage (RSZ-0074: the second repair
 round's resizer found a global route of

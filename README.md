@@ -75,8 +75,9 @@ wide along the square's west and south edges open to signal wires.
 manufacturing grid in the blockages stage, so that the grid generator
 ends its rails on the grid; the final stage's snap of supply shapes is
 gone, kept in `flow/retired/snap_supply_shapes.tcl` as release 1.0.2's
-final stage ran it at b64058d) and bb9d1a3 (the ECO patch stage's second
-repair round) are not a release: their databases are not signed off.
+final stage ran it at b64058d), bb9d1a3 (the ECO patch stage's second
+repair round) and e80655a (a clock multiplexer copy for far sample
+registers, below) are not a release: no database of them is signed off.
 Run T63, `make signoff` with the settings above from an empty folder at
 c5c2507 (`runs/r20_rtl_readings.rst`):
 
@@ -142,10 +143,12 @@ sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
 - T63's frozen database fails the shift-mode port skew (above). In
   release 1.0.2 the four sample registers hung on a tree below a clone of
   the front-end clock multiplexer's driver, made by placement's repair,
-  and passed; T63's placement made no such clone. The mend is a branch of
-  their own in the clock tree stage, and then a build of both databases
-  from that stage; the committed stage digests stay those of release
-  1.0.2 (`runs/release_1_0_2.digests`) until then.
+  and passed; T63's placement made no such clone. Commit e80655a gives
+  them a copy of the multiplexer in the clock tree stage; it was run on
+  T63's placed database through that stage only (R20). Both databases
+  must be built again from that stage and signed off; the committed
+  stage digests stay those of release 1.0.2
+  (`runs/release_1_0_2.digests`) until then.
 - The cell count: tie cells for each tied SRAM pin, the tree's dummy
   loads and buffer chains listed by `make cell-audit` are still in.
 - Mutants: of the survivors of sign-off's draw, three change no output
