@@ -205,7 +205,25 @@ The ECO's build stopped in the patch stage (RSZ-0074: the second repair
 round's resizer found a global route of
 ``u_core.u_regs.read_stage_middle[20]`` that reaches one of its three
 loads). Commit bb9d1a3 lets that round fall back to placement estimates
-on that error alone; the stage then completes on T63's frozen database.
+on that error alone. ``make eco THREADS=8 ECO_THREADS=8`` at bb9d1a3 in
+T63's folder then redid the patch stage and everything after it: the
+round fell back (setup -1.593 ns on the global routes after it, against
+-0.481 ns in T59), and the ECO's final database has setup -0.104 ns and
+hold +0.026 ns at its own stage's estimate, 64,910 cells, 0 cells moved.
+
+``make signoff-eco SIGNOFF_ECO_J=8`` on that database (T63's ECO
+sign-off), beside a second full ECO sign-off (T64) started a minute
+later and the build T65: the ``rtl`` check read the RTL as written (its
+Yosys run ended at 18:29:02); its folder shows a first ABC run ended by
+18:43:53 and the last one, with ``-C 3000``, from 18:50:12 to 18:51:31,
+and the check ended with an empty points list at 18:54:16, 25 minutes
+after the reading, passing in 1,648 s with every point proved. This
+run's folder was not sampled while it ran, so the runs between are not
+known. The same sign-off
+fails ``slack`` (setup -0.104 ns, one endpoint, the path to
+``u_scale.stage_shift[0]``), ``electrical`` (two pins over their
+capacitance limit, by 15.1 fF and 6.8 fF) and ``clocks`` (the shift-mode
+port skew of the frozen database, 1.781 ns); the tool row is open.
 
 The keep-out obstruction
 ========================

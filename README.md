@@ -90,10 +90,15 @@ c5c2507 (`runs/r20_rtl_readings.rst`):
   is 1.803 ns against 1.2 ns, from the four sample registers
   `u_capture.sample[0]` to `[3]`, which the clock tree gives no branch
   of their own. The project's checks of the routed chip pass.
-- **Revision 2 (ECO):** the build stopped in the patch stage (RSZ-0074);
-  commit bb9d1a3 mends that stage, and the ECO database of T63's frozen
-  one is being built and signed off in T63's folder as this is written;
-  its result is not recorded here.
+- **Revision 2 (ECO):** the build stopped in the patch stage (RSZ-0074),
+  which commit bb9d1a3 mends; `make eco` at bb9d1a3 in T63's folder then
+  built it (setup -0.104 ns, 64,910 cells, 0 cells moved). Its sign-off
+  (`make signoff-eco`, beside a second full ECO sign-off T64 and the
+  build T65) passed `rtl` with every point proved in 1,648 s, and fails
+  `slack` (-0.104 ns at one endpoint), `electrical` (two pins over their
+  capacitance limit) and `clocks` (the frozen database's shift-mode port
+  skew). The rest of that sign-off and T64 were running as this was
+  written; their results are not recorded here.
 
 Runs are listed in `runs/index.rst`.
 
@@ -138,8 +143,14 @@ sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
   reading; the failure was not reproduced and the check's files do not
   say why T59 left that reading. The RTL of c5c2507 gives both readings
   the same registers and no undecided point (`runs/r20_rtl_readings.rst`);
-  on T63's frozen database the check proved every point in 1,286 s. Two
-  full sign-offs of an ECO database of this RTL are still to be run.
+  the check proved every point on T63's frozen database in 1,286 s and
+  on its ECO database in 1,648 s, each time on the reading as written.
+  A second full sign-off of the ECO database (T64) was running as this
+  was written.
+- The ECO database of bb9d1a3 misses setup by 0.104 ns and two pins'
+  capacitance limits: its patch stage's second repair round fell back to
+  placement estimates (RSZ-0074) and left -1.593 ns on the global
+  routes, against -0.481 ns in T59.
 - T63's frozen database fails the shift-mode port skew (above). In
   release 1.0.2 the four sample registers hung on a tree below a clone of
   the front-end clock multiplexer's driver, made by placement's repair,
@@ -149,6 +160,9 @@ sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
   must be built again from that stage and signed off; the committed
   stage digests stay those of release 1.0.2
   (`runs/release_1_0_2.digests`) until then.
+- The Dadda reduction loop is written twice, in the butterfly's
+  multiplier and in the peak unit's squares; one shared function would
+  change the multiplier's netlist, and was not tried.
 - The cell count: tie cells for each tied SRAM pin, the tree's dummy
   loads and buffer chains listed by `make cell-audit` are still in.
 - Mutants: of the survivors of sign-off's draw, three change no output
