@@ -93,6 +93,8 @@ T60 T59's ECO, full sign-off       signoff +0.486    0.000     +0.052     0     
 T61 T59's ECO, beside T63          signoff +0.486    0.000     +0.052     0         42,361     0     739,573       b64058d [45]_
 T62 T59's ECO, beside T63          signoff +0.486    0.000     +0.052     0         42,361     0     739,573       b64058d [45]_
 T63 registers, grid, from empty    signoff +0.144    0.000     +0.022     0         42,217     0     736,976       c5c2507 [46]_
+T63 ECO on T63's frozen database   signoff -0.104    --        +0.026     0         42,217     --    736,976       bb9d1a3 [47]_
+T64 T63's ECO, beside it           signoff --        --        --         --        42,217     --    736,976       bb9d1a3 [48]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -276,6 +278,13 @@ T63 registers, grid, from empty    signoff +0.144    0.000     +0.022     0     
    stopped in the patch stage (RSZ-0074), which bb9d1a3 mends. An earlier
    start at 7b91d9c was stopped at the clock tree stage when make unit
    failed on that commit's RTL.
+.. [47] make eco at bb9d1a3 in T63's folder (the ECO stages redone), then
+   make signoff-eco: rtl passed with every point proved in 1,648 s;
+   slack (-0.104 ns), electrical (two capacitance pins) and clocks (the
+   shift-mode port skew) failed; stopped before drc and lvs ended
+   (runs/t63_eco_signoff.txt). Figures of the ECO's final stage.
+.. [48] A second full ECO sign-off started a minute after T63's; killed
+   (exit status 137) before its rtl check ended. No verdict.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.

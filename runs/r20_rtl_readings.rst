@@ -225,6 +225,20 @@ fails ``slack`` (setup -0.104 ns, one endpoint, the path to
 capacitance limit, by 15.1 fF and 6.8 fF) and ``clocks`` (the shift-mode
 port skew of the frozen database, 1.781 ns); the tool row is open.
 
+T64, the second full ECO sign-off started a minute after T63's, was
+killed at 18:51 (exit status 137, a SIGKILL) before its ``rtl`` check
+ended: its reading as written had ended at 18:11:17, and its proof had
+written a 970 KB ``abc.aig`` at 18:34:00 with no ABC run after it. When
+looked at (19:09), the command's process of T63's ECO sign-off held
+17 GB and the machine 34 of its 47 GiB, with the build T65 beside them;
+the kernel's log could not be read here, so the cause of the kill is not
+known. T64 gives no verdict.
+
+T63's ECO sign-off was stopped at 19:42, before its ``drc`` and ``lvs``
+checks ended, so that a further full ECO sign-off, T66, could run alone
+with the build T65 (``runs/t63_eco_signoff.txt`` holds its 28 finished
+checks). T66 was running as this was written.
+
 The keep-out obstruction
 ========================
 

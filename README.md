@@ -93,12 +93,13 @@ c5c2507 (`runs/r20_rtl_readings.rst`):
 - **Revision 2 (ECO):** the build stopped in the patch stage (RSZ-0074),
   which commit bb9d1a3 mends; `make eco` at bb9d1a3 in T63's folder then
   built it (setup -0.104 ns, 64,910 cells, 0 cells moved). Its sign-off
-  (`make signoff-eco`, beside a second full ECO sign-off T64 and the
-  build T65) passed `rtl` with every point proved in 1,648 s, and fails
-  `slack` (-0.104 ns at one endpoint), `electrical` (two pins over their
-  capacitance limit) and `clocks` (the frozen database's shift-mode port
-  skew). The rest of that sign-off and T64 were running as this was
-  written; their results are not recorded here.
+  (`make signoff-eco`) passed `rtl` with every point proved in 1,648 s,
+  and `lock`, `frozen`, `equiv`, `bench`, `mutants`, `gatesim`, `ir`
+  among the 23 that passed; it fails `slack` (-0.104 ns at one endpoint),
+  `electrical` (two pins over their capacitance limit) and `clocks` (the
+  frozen database's shift-mode port skew), with the tool row open. It
+  was stopped before `drc` and `lvs` ended, to free memory for run T66
+  (`runs/t63_eco_signoff.txt`). The project's ECO checks pass.
 
 Runs are listed in `runs/index.rst`.
 
@@ -145,8 +146,9 @@ sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
   the same registers and no undecided point (`runs/r20_rtl_readings.rst`);
   the check proved every point on T63's frozen database in 1,286 s and
   on its ECO database in 1,648 s, each time on the reading as written.
-  A second full sign-off of the ECO database (T64) was running as this
-  was written.
+  A second full sign-off of that ECO database started beside it (T64)
+  was killed before its check ended (exit status 137); another (T66)
+  was running as this was written.
 - The ECO database of bb9d1a3 misses setup by 0.104 ns and two pins'
   capacitance limits: its patch stage's second repair round fell back to
   placement estimates (RSZ-0074) and left -1.593 ns on the global
