@@ -95,6 +95,7 @@ T62 T59's ECO, beside T63          signoff +0.486    0.000     +0.052     0     
 T63 registers, grid, from empty    signoff +0.144    0.000     +0.022     0         42,217     0     736,976       c5c2507 [46]_
 T63 ECO on T63's frozen database   signoff -0.104    --        +0.026     0         42,217     --    736,976       bb9d1a3 [47]_
 T64 T63's ECO, beside it           signoff --        --        --         --        42,217     --    736,976       bb9d1a3 [48]_
+T65 sample mux copy, from cts      final   +0.011    0.000     +0.018     --        42,217     --    736,976       2f7d8ce [49]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -285,6 +286,11 @@ T64 T63's ECO, beside it           signoff --        --        --         --    
    (runs/t63_eco_signoff.txt). Figures of the ECO's final stage.
 .. [48] A second full ECO sign-off started a minute after T63's; killed
    (exit status 137) before its rtl check ended. No verdict.
+.. [49] T63's stages through placement copied into a new folder (their
+   inputs unchanged at 2f7d8ce), make gds final from the clock tree stage
+   on at 8 threads, then signoff --only clocks,slack,electrical -j 4:
+   all three passed (shift-mode port skew 1.094 ns). Not signed off in
+   full; no ECO.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.

@@ -199,7 +199,15 @@ placed database, in a scratch folder, the clock tree stage made one copy
 for ``sample[0]`` to ``[3]``; with placement parasitics at the slow corner
 they then see the shift edge at 4.31 ns against a core_clk register mean
 of 4.87 ns, where T63's own clock tree stage gave 6.83 ns against
-4.80 ns. Nothing after that stage was built with it.
+4.80 ns. Run T65 then built the frozen database at commit 2f7d8ce in a
+folder holding T63's stages through placement (their digests' inputs
+unchanged), from the clock tree stage on (8 threads), and ran sign-off's
+``clocks``, ``slack`` and ``electrical`` checks alone on it
+(``--only``, ``-j 4``): all passed. The shift-mode port skew is 1.094 ns
+(limit 1.2 ns; the latest register is now in the butterfly, the sample
+registers within it), the front-end port skew 1.592 ns (limit 1.83 ns)
+after the closure stage's four sample delay cells, setup +0.011 ns and
+hold +0.018 ns. The rest of sign-off and the ECO were not run on T65.
 
 The ECO's build stopped in the patch stage (RSZ-0074: the second repair
 round's resizer found a global route of

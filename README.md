@@ -157,10 +157,13 @@ sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
   release 1.0.2 the four sample registers hung on a tree below a clone of
   the front-end clock multiplexer's driver, made by placement's repair,
   and passed; T63's placement made no such clone. Commit e80655a gives
-  them a copy of the multiplexer in the clock tree stage; it was run on
-  T63's placed database through that stage only (R20). Both databases
-  must be built again from that stage and signed off; the committed
-  stage digests stay those of release 1.0.2
+  them a copy of the multiplexer in the clock tree stage. Run T65 built
+  the frozen database with it from the clock tree stage on, at 2f7d8ce,
+  on T63's placed database: sign-off's `clocks`, `slack` and
+  `electrical` checks alone pass on it (shift port skew 1.094 ns, setup
+  +0.011 ns, hold +0.018 ns); its full sign-off and its ECO were not run.
+  Both databases must be built from empty at the current commit and
+  signed off; the committed stage digests stay those of release 1.0.2
   (`runs/release_1_0_2.digests`) until then.
 - The Dadda reduction loop is written twice, in the butterfly's
   multiplier and in the peak unit's squares; one shared function would
