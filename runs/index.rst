@@ -96,6 +96,7 @@ T63 registers, grid, from empty    signoff +0.144    0.000     +0.022     0     
 T63 ECO on T63's frozen database   signoff -0.104    --        +0.026     0         42,217     --    736,976       bb9d1a3 [47]_
 T64 T63's ECO, beside it           signoff --        --        --         --        42,217     --    736,976       bb9d1a3 [48]_
 T65 sample mux copy, from cts      final   +0.011    0.000     +0.018     --        42,217     --    736,976       2f7d8ce [49]_
+T66 T63's ECO, full sign-off       signoff -0.104    --        +0.026     --        42,217     --    736,976       bb9d1a3 [50]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -291,6 +292,11 @@ T65 sample mux copy, from cts      final   +0.011    0.000     +0.018     --    
    on at 8 threads, then signoff --only clocks,slack,electrical -j 4:
    all three passed (shift-mode port skew 1.094 ns). Not signed off in
    full; no ECO.
+.. [50] signoff run signoff/antthrush_eco.toml -j 8 on T63's ECO
+   database, after T63's ECO sign-off was stopped, beside the end of
+   T65: rtl passed with every point proved in 2,437 s; slack, electrical
+   and clocks failed as in T63's. Its other checks were still running
+   when this was written.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.

@@ -245,7 +245,20 @@ known. T64 gives no verdict.
 T63's ECO sign-off was stopped at 19:42, before its ``drc`` and ``lvs``
 checks ended, so that a further full ECO sign-off, T66, could run alone
 with the build T65 (``runs/t63_eco_signoff.txt`` holds its 28 finished
-checks). T66 was running as this was written.
+checks). T66 (``signoff run signoff/antthrush_eco.toml -j 8`` on the same
+database, beside the end of the build T65) passed ``rtl`` with every
+point proved, in 2,437 s on the reading as written: its Yosys run ended
+at 19:45:32, ABC ran from 19:55:50 to 19:57:08 and, with ``-C 3000``,
+from 20:17:22, and the points list was empty at 20:24:27, 39 minutes
+after the reading. Its process held 18.6 GB and used 109% of a core when
+looked at (20:10). T66 fails ``slack``, ``electrical`` and ``clocks`` as
+T63's ECO sign-off does; the rest of it was running as this was written.
+
+Two full sign-offs of the mended ECO database (T63's and T66) thus
+passed ``rtl``, each on the reading as written and with no point left to
+the random runs. Neither took the optimised reading, so that reading's
+verdict on the mended RTL rests on the diagnostic comparison above, not
+on the check.
 
 The keep-out obstruction
 ========================

@@ -148,7 +148,9 @@ sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
   on its ECO database in 1,648 s, each time on the reading as written.
   A second full sign-off of that ECO database started beside it (T64)
   was killed before its check ended (exit status 137); another (T66)
-  was running as this was written.
+  passed the check with every point proved in 2,437 s. Both passing runs
+  kept the reading as written; the optimised reading's verdict on the
+  mended RTL rests on the diagnostic comparison, not on the check.
 - The ECO database of bb9d1a3 misses setup by 0.104 ns and two pins'
   capacitance limits: its patch stage's second repair round fell back to
   placement estimates (RSZ-0074) and left -1.593 ns on the global
