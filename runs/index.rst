@@ -295,8 +295,8 @@ T66 T63's ECO, full sign-off       signoff -0.104    --        +0.026     --    
 .. [50] signoff run signoff/antthrush_eco.toml -j 8 on T63's ECO
    database, after T63's ECO sign-off was stopped, beside the end of
    T65: rtl passed with every point proved in 2,437 s; slack, electrical
-   and clocks failed as in T63's. Its other checks were still running
-   when this was written.
+   and clocks failed as in T63's. Stopped at 20:30 before drc, lvs and
+   mutants ended.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.

@@ -252,7 +252,8 @@ at 19:45:32, ABC ran from 19:55:50 to 19:57:08 and, with ``-C 3000``,
 from 20:17:22, and the points list was empty at 20:24:27, 39 minutes
 after the reading. Its process held 18.6 GB and used 109% of a core when
 looked at (20:10). T66 fails ``slack``, ``electrical`` and ``clocks`` as
-T63's ECO sign-off does; the rest of it was running as this was written.
+T63's ECO sign-off does; it was stopped at 20:30, with 27 checks
+finished, before its ``drc``, ``lvs`` and ``mutants`` checks ended.
 
 Two full sign-offs of the mended ECO database (T63's and T66) thus
 passed ``rtl``, each on the reading as written and with no point left to
