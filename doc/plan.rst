@@ -708,9 +708,9 @@ data of the next read arrives.
 The ports of ``antthrush_capture_banks`` are listed below, all on
 ``core_clk``.
 
-==================== ===== ===== ==========================================================
+==================== ===== ===== ==========================================================================================
 Port                 Dir   Bits  Function
-==================== ===== ===== ==========================================================
+==================== ===== ===== ==========================================================================================
 ``clk``, ``rst_n``   in    1     ``core_clk``, ``core_rst_n``
 ``scan_en``          in    1     clock gate test enable
 ``cap_write``        in    1     write of both banks
@@ -719,11 +719,12 @@ Port                 Dir   Bits  Function
 ``cap_l5_wdata``     in    64    held L5 word of the capture
 ``bcast_read``       in    1     read of both banks
 ``bcast_addr``       in    11    broadcast address
+``bcast_read_last``  in    1     ``bcast_read`` one cycle later, which keeps CAP_L1's clock gate open for its read register
 ``l5_read``          in    1     read of CAP_L5
 ``l5_addr``          in    11    load address
 ``l1_rdata``         out   64    CAP_L1 read register
 ``l5_rdata``         out   64    CAP_L5 read register
-==================== ===== ===== ==========================================================
+==================== ===== ===== ==========================================================================================
 
 2.2.4 Broadcast
 ~~~~~~~~~~~~~~~
@@ -749,6 +750,7 @@ Port                 Dir   Bits  Function
 ``bcast_start``      in    1     pulse, with the lanes' ``round_start``
 ``bcast_read``       out   1     read request to both banks
 ``bcast_addr``       out   11    word address
+``bcast_read_last``  out   1     ``bcast_read`` one cycle later
 ``l1_rdata``         in    64    CAP_L1 read register
 ``l5_rdata``         in    64    CAP_L5 read register
 ``bcast_valid``      out   1     one cycle per word pair
