@@ -215,15 +215,9 @@ proc place_at {inst x y} {
 # Netlist comparison
 # ===========================================================================
 
-# The incremental global route counts the frozen wires as used tracks and
-# keeps the flat adjustment of read_constraints, as the closure stage
-# does. With the routing stage's adjustments by layer (0.65 on Metal2)
-# on top of the frozen wires, the new nets still overflowed in the spine
-# after 50 rounds of rip-up (GRT-0116, 506 s); with the flat 0.3 the same
-# nets were routed without overflow in 82 s. From here on the router
-# records every net that an edit touches.
+# The pins of every net before the patch: a net whose pins change (one
+# added or removed, or a cell on it moved or resized) is routed again.
 remove_fillers
-global_route -start_incremental
 set pins_before [net_pins]
 
 set frozen_netlist $build_dir/frozen.v
@@ -1015,12 +1009,22 @@ record eco_patch cells_in_eco_area_final [count_inside [[block] getInsts]]
 # Global routing of the changed nets
 # ===========================================================================
 
-# The router releases the tracks of a touched net's detailed wires as it
-# destroys them at the end of the incremental session. A wire destroyed
-# here instead keeps its tracks in the router's grid, and the new routes
-# then overflow and rip up without end: with 1,962 nets moved on the
-# frozen database, the session had not ended after 24 minutes, against
-# 0.4 s when the router destroyed the wires itself.
+# Each net whose pins changed loses its detailed wires, and one global
+# route then routes every net without wires, around the frozen wires,
+# which count as used tracks. The flat adjustment of read_constraints
+# applies, as in the closure stage: with the routing stage's adjustments
+# by layer (0.65 on Metal2) on top of the frozen wires, the new nets
+# overflowed in the spine after 50 rounds of rip-up (GRT-0116).
+#
+# The router's incremental mode cannot route these nets alone. At the end
+# of a session it removes the wires of every net that an edit touched,
+# but routes again only the nets whose pins, counted by routing cell and
+# layer, differ from those at the session's start. A net on which the
+# patch replaced a removed cell's pin by a new cell's pin in the same
+# routing cell, or on which a cell was moved or resized within its cell,
+# is then left with neither wire nor global route. On run T63's frozen
+# database 12 such nets had loads; on one of them,
+# u_core.u_regs.read_stage_middle[20], the resizer stopped (RSZ-0074).
 proc changed_since {pins_before} {
     set changed {}
     dict for {name pins} [net_pins] {
@@ -1030,10 +1034,60 @@ proc changed_since {pins_before} {
     }
     return $changed
 }
-set changed [changed_since $pins_before]
-record eco_patch rerouted_nets [llength $changed]
 
-global_route -end_incremental -verbose -congestion_report_file $build_dir/eco_patch.congestion.rpt
+# Changed nets with two pins or more that have neither a detailed wire nor
+# a segment of global route
+proc unrouted_nets {names} {
+    global build_dir
+    set file $build_dir/eco_patch.segments
+    grt::write_segments $file
+    set routed {}
+    set handle [open $file]
+    set name ""
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "(" || $line eq ")" || $line eq ""} {
+            continue
+        }
+        if {[llength $line] == 1} {
+            set name $line
+        } elseif {$name ne ""} {
+            dict set routed $name 1
+        }
+    }
+    close $handle
+    file delete $file
+    set unrouted {}
+    foreach name $names {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL" && ![dict exists $routed $name]} {
+            lappend unrouted $name
+        }
+    }
+    return $unrouted
+}
+
+proc route_changed {pins_before report} {
+    set changed [changed_since $pins_before]
+    foreach name $changed {
+        set wire [[[block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -verbose -congestion_report_file $report
+    set unrouted [unrouted_nets $changed]
+    if {[llength $unrouted] > 0} {
+        fail "[llength $unrouted] changed nets without a global route, among them [lindex $unrouted 0]"
+    }
+    return $changed
+}
+
+set changed [route_changed $pins_before $build_dir/eco_patch.congestion.rpt]
+record eco_patch rerouted_nets [llength $changed]
 
 # Timing on the global routes, which show the detours round crowded bins
 # that the placement estimates of the repair miss
@@ -1044,51 +1098,22 @@ record eco_patch hold_wns_grt_ns  [format %.3f [sta::worst_slack -min -corner fa
 # A second round of repair on the global routes, whose detours the first
 # round's placement estimates miss (run E4: +0.472 ns on placement
 # estimates after the first round read -1.939 ns on the global routes,
-# and +0.039 ns after the second). The router routes the nets that the
-# round changes within its own session.
-#
-# The resizer stops (RSZ-0074) on a net whose global route does not reach
-# all its pins. On run T63's frozen database the incremental router left
-# u_core.u_regs.read_stage_middle[20], rerouted with the patch's new load,
-# with a route to one of its three loads. The round then starts again on
-# placement estimates, from the repairs already made, and the figures say
-# which estimates it used; any other error stops the stage.
+# and +0.039 ns after the second). The resizer keeps the routes of the
+# nets that it changes within an incremental session; the nets that the
+# session's end leaves without wire or route (above) are counted, and
+# every changed net is then routed again as after the first round.
 set held [placed_masters]
 global_route -start_incremental
 estimate_parasitics -global_routing
-set round2_estimates global_routing
-if {[catch {repair_change} message]} {
-    if {![string match *RSZ-0074* $message]} {
-        error $message
-    }
-    puts "eco_patch: second repair round on placement estimates after $message"
-    unset_dont_touch [get_cells $fixed_delay_cells]
-    lock_frozen PLACED
-    hold_unchanged 0
-    estimate_parasitics -placement
-    repair_change
-    set round2_estimates placement
-}
-record eco_patch round2_estimates $round2_estimates
+repair_change
 legalize_repairs $held
-global_route -end_incremental -verbose -congestion_report_file $build_dir/eco_patch.congestion2.rpt
+global_route -end_incremental -verbose -congestion_report_file $build_dir/eco_patch.incremental.rpt
+record eco_patch incremental_unrouted_nets [llength [unrouted_nets [changed_since $pins_before]]]
+set changed [route_changed $pins_before $build_dir/eco_patch.congestion2.rpt]
+record eco_patch rerouted_nets_round2 [llength $changed]
 estimate_parasitics -global_routing
 record eco_patch setup_wns_grt2_ns [format %.3f [sta::worst_slack -max -corner slow]]
 record eco_patch hold_wns_grt2_ns  [format %.3f [sta::worst_slack -min -corner fast]]
-
-set changed [changed_since $pins_before]
-record eco_patch rerouted_nets_round2 [llength $changed]
-
-# A changed net that the router did not see would keep its old wire
-set stale 0
-foreach name $changed {
-    set wire [[[block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr stale
-    }
-}
-record eco_patch stale_wires $stale
 
 # The ECO area and the gaps around it held no cells when the frozen chip
 # was routed, so frozen Metal2 wires run over the pins of the new cells.
