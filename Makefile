@@ -502,10 +502,13 @@ $(eval $(call eco_stage,eco_clock_pins,eco_route.odb,$(ECO)/eco_route.spef flow/
     flow/repair.tcl flow/clock_pins.tcl $(SDC_FILES)))
 $(eval $(call eco_stage,eco_sizing,eco_clock_pins.odb,$(ECO)/eco_clock_pins.spef flow/sizing.tcl flow/settings_closure.tcl \
     flow/settings_sizing.tcl flow/repair.tcl flow/clock_pins.tcl $(SDC_FILES)))
-$(eval $(call eco_stage,eco_final,eco_sizing.odb,$(SDC_FILES)))
+$(eval $(call eco_stage,eco_fix,eco_sizing.odb,$(ECO)/eco_sizing.spef flow/settings_closure.tcl flow/settings_eco.tcl \
+    flow/repair.tcl $(SDC_FILES)))
+$(eval $(call eco_stage,eco_final,eco_fix.odb,$(SDC_FILES)))
 
 # Parasitics of the ECO's routed database, for its clock pin stage, and of
-# that stage's database, for the sizing stage
+# that stage's database, for the sizing stage, and of the sizing stage's
+# database, for the fix stage
 define eco_extract
 $(ECO)/$(1).spef: $(ECO)/$(1).odb flow/extract.tcl
 	@echo "== extract $(1)"
@@ -514,6 +517,7 @@ $(ECO)/$(1).spef: $(ECO)/$(1).odb flow/extract.tcl
 endef
 $(eval $(call eco_extract,eco_route))
 $(eval $(call eco_extract,eco_clock_pins))
+$(eval $(call eco_extract,eco_sizing))
 
 # Streamed layout of the ECO database, as for the frozen chip
 $(ECO)/final/antthrush.gds: $(ECO)/eco_final.odb scripts/gds.py flow/gds_fill.toml

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_checkpoint eco_sizing
+load_checkpoint eco_fix
 connect_supplies
 
 set unconnected [open_supply_pins]

@@ -21,7 +21,7 @@ import sys
 STAGES = ["synth", "scan", "floorplan", "macros", "blockages", "pdn", "gplace", "stitch", "place",
           "cts", "grt", "route", "closure", "sizing", "final",
           "eco/synth", "eco/eco_patch", "eco/eco_route", "eco/eco_clock_pins", "eco/eco_sizing",
-          "eco/eco_final"]
+          "eco/eco_fix", "eco/eco_final"]
 NAMES = ("def_digest", "netlist_digest")
 WANTED = {"synth": ["netlist_digest"], "eco/synth": ["netlist_digest"],
           "final": ["netlist_digest", "def_digest"], "eco/eco_final": ["netlist_digest", "def_digest"]}
