@@ -36,7 +36,7 @@ help:
 	@echo "make congestion     global routing estimate of the placed design"
 	@echo "make cell-audit     cells and area by class and stage, and by unit"
 	@echo "make digests        the digest of each stage's database and netlist in the build folder"
-	@echo "make check-digests  those digests against DIGESTS (default: release 1.0.2's list)"
+	@echo "make check-digests  those digests against DIGESTS (default: release 1.0.3's list)"
 	@echo "make eco            second-peak ECO on the frozen database (draft, see README)"
 	@echo "make eco-check-route"
 	@echo "                    checks of the routed ECO database, and its floorplan against the frozen one"
@@ -408,8 +408,8 @@ check-eco-proof:
 
 # Stage digests of the build folder (def_digest and netlist_digest of each
 # stage's figures), and their comparison with a committed list, such as
-# release 1.0.2's: make check-digests DIGESTS=runs/release_1_0_2.digests
-DIGESTS ?= runs/release_1_0_2.digests
+# release 1.0.3's: make check-digests DIGESTS=runs/release_1_0_3.digests
+DIGESTS ?= runs/release_1_0_3.digests
 .PHONY: digests check-digests check-digests-cases
 digests:
 	@python3 scripts/digests.py $(B)

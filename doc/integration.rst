@@ -107,12 +107,10 @@ next rising edge at 20 MHz.
 5. Scan
 =======
 
-Four scan chains run on ``core_clk`` with ``scan_mode`` = 1: 1,797 to
-1,798 registers long in revision 1 (runs T42, T43, T45, T46, T49, T54
-and T59) and 1,945 to 1,948 in revision 2 (runs E4, E7, T45, T46, T49,
-T54 and T59), whose new
-registers join
-the same four chains. The tester runs shift at 25 MHz (40 ns period), drives
+Four scan chains run on ``core_clk`` with ``scan_mode`` = 1: 1,790 to
+1,791 registers long in revision 1 and 1,938 to 1,941 in revision 2
+(release 1.0.3, run T69), whose new registers join the same four
+chains. The tester runs shift at 25 MHz (40 ns period), drives
 ``scan_in[3:0]`` and ``scan_en`` 16 ns after the ``core_clk`` rising edge
 (40% of the period) and samples ``scan_out[3:0]`` 16 ns before the next
 rising edge. In scan mode the sample and SPI registers also run on
@@ -159,16 +157,8 @@ of writing these items are open:
   signal pads' bond pads on TopMetal2 as wires above Metal5. This is a
   tool row in ``signoff/pending`` for both revisions. ``make check-route``
   stands in and shows that no routed signal wire leaves Metal1 to Metal5.
-- Revision 1 of release 1.0.2 (commit b64058d) is SIGNOFF OPEN with
-  only that tool row open, in run T59. Revision 2 is SIGNOFF FAIL in the
-  same run on the ``rtl`` check alone, whose optimised reading of the RTL
-  found registers without partners; three later full sign-offs of the
-  same database passed that check (README, What is open).
-- The RTL and flow after release 1.0.2 (from commit c5c2507) are not
-  signed off: in run T63 revision 1 fails the shift-mode port skew at the
-  front-end sample registers (1.803 ns against 1.2 ns), which concerns
-  the tester's scan shift, not the board; its scan chains are 1,790 to
-  1,791 registers long. Section 5 gives release 1.0.2's chains.
+- Release 1.0.3 (commit bfb8768), run T69: revision 1 is SIGNOFF OPEN
+  with only that tool row open, and so is revision 2.
 - The input and output budgets of section 4 are the sign-off
   constraints' own. The pads' delays into the board load are read from
   the kit's pad library at its three corners. No board-level

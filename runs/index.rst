@@ -97,6 +97,10 @@ T63 ECO on T63's frozen database   signoff -0.104    --        +0.026     0     
 T64 T63's ECO, beside it           signoff --        --        --         --        42,217     --    736,976       bb9d1a3 [48]_
 T65 sample mux copy, from cts      final   +0.011    0.000     +0.018     --        42,217     --    736,976       2f7d8ce [49]_
 T66 T63's ECO, full sign-off       signoff -0.104    --        +0.026     --        42,217     --    736,976       bb9d1a3 [50]_
+T67 ECO, full global routes        eco     -0.191    -0.191    +0.005     0         42,217     0     736,976       490d548 [51]_
+T68 ECO fix stage on T67           eco     +0.042    0.000     +0.051     --        42,217     0     736,976       bfb8768 [52]_
+T69 release 1.0.3                  signoff +0.011    0.000     +0.018     0         42,217     0     736,976       bfb8768 [53]_
+T69 ECO of release 1.0.3           signoff +0.042    0.000     +0.051     --        42,217     0     736,976       bfb8768 [53]_
 === ============================== ======= ========= ========= ========== ========= ========== ===== ============= =========
 
 .. [1] RTL and flow scripts in the working tree between the commits named
@@ -297,6 +301,21 @@ T66 T63's ECO, full sign-off       signoff -0.104    --        +0.026     --    
    T65: rtl passed with every point proved in 2,437 s; slack, electrical
    and clocks failed as in T63's. Stopped at 20:30 before drc, lvs and
    mutants ended.
+.. [51] The ECO's stages by hand at 8 threads, each as make runs it, on
+   T65's frozen database, with the patch stage of 490d548: the second
+   repair round on global routes (-0.069 ns after it); the final
+   database misses setup at one endpoint, u_scale.stage_shift[0], a
+   frozen path that the ECO slowed by 0.26 ns (runs/r21_eco_global_routes.rst).
+.. [52] The stages eco_fix and eco_final of bfb8768 by hand at 8 threads
+   on T67's sized database: three drivers sized up and one buffered for
+   capacitance, one register's clock delayed; 0 cells moved.
+.. [53] make gds final THREADS=8 from an empty folder at 20d2e75, then
+   make signoff THREADS=8 ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8 at
+   bfb8768 in the same folder (the frozen stages up to date). Both
+   databases SIGNOFF OPEN with only the tool row open; rtl passed on
+   both with every point proved (runs/t69_signoff.txt). Digests equal to
+   T65's from the clock tree stage on and to T67's and T68's at every
+   ECO stage.
 .. [5] Working tree between the commit named and bc9a075, which holds the
    clock tree stage as T14 ran it. T10's hold is the flow's merged
    constraints before repair, which was stopped.
@@ -323,3 +342,4 @@ The records below give the cause and the fix of each decision.
 - `r18_rtl_check.rst`: the rtl check's readings and its verdict under load (T50, T52).
 - `r19_keepout_wiring.rst`: the keep-out closed to signal wires, its check, and the ECO's moved-cell goal (T56 to T59).
 - `r20_rtl_readings.rst`: the rtl check's readings under load, the registers that synthesis and its optimised reading treated differently, the mend in the RTL, and the keep-out obstruction on the grid (T60 to T63).
+- `r21_eco_global_routes.rst`: the nets that the ECO's incremental global route left without wire or route, the full route that mends it, the ECO's last repair stage, and the release run of release 1.0.3 (T67 to T69).

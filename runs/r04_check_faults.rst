@@ -159,3 +159,29 @@ the frozen database checked against itself        ECO area ("1 placement blockag
 Each failing run exited 1. ``make eco-check-route`` itself was run only on
 a scratch folder in which the patched database stood in for
 ``eco_final.odb``.
+
+Changed nets without a route in the ECO's patch stage
+------------------------------------------------------
+
+The patch stage fails when a net whose pins changed has neither a
+detailed wire nor a segment of global route after the stage's global
+route (``unrouted_nets`` and ``route_changed`` in ``flow/eco_patch.tcl``,
+``runs/r21_eco_global_routes.rst``). Its count was run in a scratch
+session on the patched database of run T67, with the procedure read from
+the committed script: in a new session the router holds no route, so
+every net that the stage left without wires stands for a changed net that
+the router did not route.
+
+================================================= ===================================================
+Input                                             Count of nets without wire or route
+================================================= ===================================================
+T67's ``eco_patch.odb``, 8,833 signal nets        8,833, all of them (the stage would fail)
+without wires, before any global route
+the same after one full ``global_route``          25: the pad nets from each bond pad to its pad
+                                                  cell, which have no wire below TopMetal2 and which
+                                                  the router never routes; the patch changes none
+================================================= ===================================================
+
+In the stage itself the count ran on the state that the second round's
+incremental session left (figure ``incremental_unrouted_nets``: 12 in
+T67), and found none after each full route.

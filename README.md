@@ -8,8 +8,8 @@ time-domain lanes, each testing one ionospheric delay hypothesis. A host
 MCU drives it over an SPI target. The core runs at 85 MHz with 11 kit
 SRAMs inside a 56-pad ring.
 
-![Routed chip, revision 1 (run T59)](runs/routed_small.png)
-![Routed chip, revision 2 (run T59)](runs/eco_routed_small.png)
+![Routed chip, revision 1 (run T69)](runs/routed_small.png)
+![Routed chip, revision 2 (run T69)](runs/eco_routed_small.png)
 
 The specification is in `doc/`: `interface.rst` (ports, registers, SPI
 frame, jobs), `plan.rst` (units, memories, clocking, floorplan, power,
@@ -35,141 +35,118 @@ The design has two databases. Revision 1 is the frozen chip. Revision 2
 is the same routed chip with the second-peak search added by an
 engineering change (ECO, `doc/interface.rst` section 6).
 
-**Release 1.0.2** is commit b64058d. Its flow closes the whole keep-out
-square, 677.376 um on a side, to signal wires on Metal1 to Metal5, and
-its floorplan check reads every routed signal wire and via against the
-square (`runs/r19_keepout_wiring.rst`). Its databases were built in two
-runs, in a fresh checkout beside the project's lock: run T57, `make
-signoff THREADS=8 ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8` from an
-empty build folder at commit 133f53d, whose flow differs from b64058d's
-only in the final stage, and run T59, the same steps at b64058d in T57's
-folder, which redid the final stage and everything after it, frozen and
-ECO. Run T58, `make eco` from another empty folder at 133f53d, gave
-T57's digest at every stage through sizing and at every ECO stage.
+**Release 1.0.3** is commit bfb8768. Against release 1.0.2 (commit
+b64058d) it changes:
 
-- **Revision 1 (frozen):** SIGNOFF OPEN in T59: 28 checks passed, `lock`, `rtl`, `drc` and `lvs` among them, and only the `routing` item `top_layer` open, a `tool:` row in `signoff/pending` for which `make check-route` (item layers) stands in. The project's checks (`check-route`, `clock-report`, `four-state`, `scan-shift`, `current-density`) pass.
-- **Revision 2 (ECO):** SIGNOFF FAIL in T59: 28 checks passed, `lock`, `frozen` (ports, pins, pin order and outline unchanged), `drc`, `lvs`, `equiv` and `goals` among them, the same tool row open, and `rtl` failed (see What is open); a second `--only rtl` run on the same database passed. Sign-off counts 38 moved cells against its limit of 1,759, fewer than 3% of the frozen chip's 58,663 placed standard cells, which the ECO's patch stage derives from the frozen database it starts from (`eco/cells_moved_goal.toml` in the build folder). The project's ECO checks (`eco-check-route`, `eco-clock-report`, `eco-four-state`, `eco-scan-shift`, `eco-current-density`) pass.
+- the RTL (commits 1823c32 and c5c2507, above);
+- the blockages stage, which rounds the keep-out obstruction's edges
+  outward onto the 5 nm manufacturing grid, so that the grid generator
+  ends its rails on the grid (7b91d9c); release 1.0.2's final stage
+  snapped the supply shapes instead, a step kept outside the build in
+  `flow/retired/snap_supply_shapes.tcl`, which runs at b64058d;
+- the clock tree stage, which gives each group of front-end sample
+  registers far from the clock multiplexer a copy of it (e80655a);
+- the ECO's patch stage, in which one full global route routes every net
+  whose pins changed (490d548), and a last ECO stage, `eco_fix`, after
+  the sizing stage, for drivers near their capacitance limit and for
+  useful skew at the last setup misses (bfb8768;
+  `runs/r21_eco_global_routes.rst`).
 
-`runs/t59_signoff.txt` holds the sign-off summaries, `runs/signoff.csv`
-T59's figures, and `doc/timing_frozen.rst` and `doc/timing_eco.rst` the
+Its databases were built in run T69, in a fresh checkout beside the
+project's lock: `make gds final THREADS=8` from an empty build folder at
+commit 20d2e75, whose frozen stages have the same inputs as at bfb8768,
+then `make signoff THREADS=8 ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8`
+at bfb8768 in the same folder, which found every frozen stage up to
+date, signed off the frozen chip and built the ECO from its first stage
+beside it, and then signed off the ECO.
+
+- **Revision 1 (frozen):** SIGNOFF OPEN in T69: 28 checks passed, `lock`, `rtl` (every register, output, clock, reset and macro input proved), `clocks` (shift-mode port skew 1.094 ns against 1.2 ns), `drc` (no marker), `lvs`, `equiv`, `bench` and `mutants` among them, and only the `routing` item `top_layer` open, a `tool:` row in `signoff/pending` for which `make check-route` (item layers) stands in. The project's checks (`check-route`, `clock-report`, `four-state`, `scan-shift`, `current-density`) pass.
+- **Revision 2 (ECO):** SIGNOFF OPEN in T69: 29 checks passed, `lock`, `frozen` (ports, pins, pin order and outline unchanged), `rtl` (every register, output, clock, reset and macro input proved), `slack`, `electrical`, `clocks`, `drc` (no marker), `lvs`, `equiv` and `goals` among them, and only the same tool row open. Sign-off counts 48 moved cells against its limit of 1,798, fewer than 3% of the frozen chip's 59,934 placed standard cells, which the ECO's patch stage derives from the frozen database it starts from (`eco/cells_moved_goal.toml` in the build folder). The project's ECO checks (`eco-check-route`, `eco-clock-report`, `eco-four-state`, `eco-scan-shift`, `eco-current-density`) pass.
+
+`runs/t69_signoff.txt` holds the sign-off excerpts, `runs/signoff.csv`
+T69's figures, and `doc/timing_frozen.rst` and `doc/timing_eco.rst` the
 timing summaries at every corner with the worst paths, generated from
-T59's sign-off output. The hand-off views (`make handoff`) of both
-databases were built from T59's databases, and `make pinout` gave the
-committed `doc/pinout.rst` again for both.
+T69's sign-off output. The hand-off views (`make handoff`) and
+`doc/pinout.rst` were last built from release 1.0.2's databases (run
+T59), and not again for release 1.0.3; the pads, the die and the ports
+are the same in both.
 
 **Checking a rebuild.** Every flow stage records the MD5 digest of its
 database's DEF, and synthesis and the final stages that of their
-netlists, in the build folder's figures. After a build at commit b64058d
+netlists, in the build folder's figures. After a build at commit bfb8768
 with `THREADS=8` and `ECO_THREADS=8` (`make signoff`, or `make eco` for
 the databases alone, then `make eco-check-route` for the ECO netlist's
 figures), `make check-digests` compares them with
-`runs/release_1_0_2.digests`, T59's, and names the first stage that
-differs; `make digests` prints them. No second build of b64058d itself
-was compared: T58 repeats T57 at 133f53d, where every stage but the
-final one is the same as at b64058d. Digests at other thread counts were not compared. Release
-1.0.1 (commit 7a94dbe, `runs/release_1_0_1.digests`) left a band 1.616 um
-wide along the square's west and south edges open to signal wires.
-
-**Since release 1.0.2.** Commits 1823c32 and c5c2507 (the RTL above),
-7b91d9c (the keep-out obstruction's edges rounded outward onto the 5 nm
-manufacturing grid in the blockages stage, so that the grid generator
-ends its rails on the grid; the final stage's snap of supply shapes is
-gone, kept in `flow/retired/snap_supply_shapes.tcl` as release 1.0.2's
-final stage ran it at b64058d), bb9d1a3 (the ECO patch stage's second
-repair round) and e80655a (a clock multiplexer copy for far sample
-registers, below) are not a release: no database of them is signed off.
-Run T63, `make signoff` with the settings above from an empty folder at
-c5c2507 (`runs/r20_rtl_readings.rst`):
-
-- **Revision 1 (frozen):** SIGNOFF FAIL on `clocks` alone, with the tool
-  row open and 27 checks passed, among them `rtl` (every point proved in
-  1,286 s, no random runs), `drc` (no marker: no supply shape off the
-  grid), `lvs`, `equiv`, `bench` and `mutants`. Setup +0.144 ns (slow),
-  hold +0.022 ns (fast), 59,645 placed cells, IR 1.22%, 115.3 mW (an
-  estimate). The failed item: the shift-mode port skew at the slow corner
-  is 1.803 ns against 1.2 ns, from the four sample registers
-  `u_capture.sample[0]` to `[3]`, which the clock tree gives no branch
-  of their own. The project's checks of the routed chip pass.
-- **Revision 2 (ECO):** the build stopped in the patch stage (RSZ-0074),
-  which commit bb9d1a3 mends; `make eco` at bb9d1a3 in T63's folder then
-  built it (setup -0.104 ns, 64,910 cells, 0 cells moved). Its sign-off
-  (`make signoff-eco`) passed `rtl` with every point proved in 1,648 s,
-  and `lock`, `frozen`, `equiv`, `bench`, `mutants`, `gatesim`, `ir`
-  among the 23 that passed; it fails `slack` (-0.104 ns at one endpoint),
-  `electrical` (two pins over their capacitance limit) and `clocks` (the
-  frozen database's shift-mode port skew), with the tool row open. It
-  was stopped before `drc` and `lvs` ended, to free memory for run T66
-  (`runs/t63_eco_signoff.txt`). The project's ECO checks pass.
+`runs/release_1_0_3.digests`, T69's, and names the first stage that
+differs; `make digests` prints them. T69 repeated at every stage the digests of earlier builds of the same
+inputs: through placement those of T63 (from empty at c5c2507), from the
+clock tree stage to the final one those of T65, and at every ECO stage
+those of T67 and T68, which ran the ECO's stages by hand on T65's
+frozen database. Digests at other thread
+counts were not compared. Release 1.0.2 (commit b64058d) has
+`runs/release_1_0_2.digests` and release 1.0.1 (commit 7a94dbe)
+`runs/release_1_0_1.digests`.
 
 Runs are listed in `runs/index.rst`.
 
-Databases, GDS and sign-off of run T59 (commit b64058d). Timing is
+Databases, GDS and sign-off of run T69 (commit bfb8768). Timing is
 sign-off's, on its own extraction, at 5% OCV and 0.35 ns uncertainty.
 
 | Target | Specification | Revision 1 (frozen) | Revision 2 (ECO) | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 85 MHz (11.764 ns) | setup +0.369 ns (func, slow) | setup +0.486 ns (func, slow) | met |
-| Hold, every corner | 0 ns | +0.058 ns worst (shift, fast) | +0.052 ns worst (fast) | met |
-| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | 1.19, 1.43, 1.03 ns (slow) | 1.19, 1.43, 1.09 ns (slow) | met |
-| Clock pin slew at typical | 150 ps | 107.5 ps worst, 7,193 pins | 107.5 ps worst, 7,791 pins | met |
-| SRAM read path, clock lead | registered at the pins, lead 0.3 to 0.8 ns at the slow corner | met at the slow corner, where the plan sets it: 0.390 to 0.587 ns (`make clock-report`; typical 0.250 to 0.374 ns and fast 0.174 to 0.258 ns reported) | the same at the slow corner, 0.390 to 0.587 ns (`make eco-clock-report`) | met |
-| Scan shift at 25 MHz | 40% port budgets, 4 chains within 1% | `make scan-shift` passes, chains 1,797 to 1,798 | `make eco-scan-shift` passes, chains 1,945 to 1,948 | met |
-| Second peak | no cycle added to a cell; moved cells under 3% | -- | 239,659 cycles a cell with the search; 38 cells moved by sign-off's count, against its limit of 1,759 | met |
-| Cell count | 33,000 estimated (`doc/plan.rst` section 8.1) | 42,361 at synthesis, 58,663 placed (1,077,191 um2) with scan, tree, repair, hold and tie cells | 63,904 placed (1,165,117 um2) | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
-| Utilization | 52% at the start | 51.6% at synthesis, 54.6% placed | 52.2% at synthesis, 55.3% placed | met |
+| Core clock, slow corner | 85 MHz (11.764 ns) | setup +0.011 ns (func, slow) | setup +0.042 ns (func, slow) | met |
+| Hold, every corner | 0 ns | +0.018 ns worst (fast) | +0.051 ns worst (fast) | met |
+| Port register skew | 1.5 ns func (`spi_sck`), 1.83 ns func (`fe_clk`), 1.2 ns shift | 1.27, 1.59, 1.09 ns (slow) | 1.27, 1.59, 1.14 ns (slow) | met |
+| Clock pin slew at typical | 150 ps | 115.5 ps worst, 7,166 pins | 104.1 ps worst, 7,764 pins | met |
+| SRAM read path, clock lead | registered at the pins, lead 0.3 to 0.8 ns at the slow corner | met at the slow corner, where the plan sets it: 0.390 to 0.635 ns (`make clock-report`; typical 0.251 to 0.403 ns and fast 0.175 to 0.276 ns reported) | the same at the slow corner, 0.390 to 0.635 ns (`make eco-clock-report`) | met |
+| Scan shift at 25 MHz | 40% port budgets, 4 chains within 1% | `make scan-shift` passes, chains 1,790 to 1,791 | `make eco-scan-shift` passes, chains 1,938 to 1,941 | met |
+| Second peak | no cycle added to a cell; moved cells under 3% | -- | 239,659 cycles a cell with the search; 48 cells moved by sign-off's count, against its limit of 1,798 | met |
+| Cell count | 33,000 estimated (`doc/plan.rst` section 8.1) | 42,217 at synthesis, 59,934 placed (1,090,413 um2) with scan, tree, repair, hold and tie cells | 46,404 at synthesis, 65,353 placed (1,179,498 um2) | 28% over the estimate at synthesis, see `runs/r08_closure_pass.rst` |
+| Utilization | 52% at the start | 51.6% at synthesis, 54.7% placed | 52.1% at synthesis, 55.4% placed | met |
 | Cycles of one satellite-Doppler cell | at most 242,000 | 239,659 | 239,659 | met |
 | Cycles of one lane hypothesis | at most 8,200 | 8,197 | 8,197 | met |
 | Die | square, seal ring, QFN-56; at most 16,913,808 um2 | 4,112.64 um square, 56 pads, seal ring and fill in the GDS | the same; ports, pins, pin order and outline unchanged (`frozen`) | met |
 | Routing | no overflow, clean | 0 overflow, 0 router markers, 0 antenna nets | 0 router markers, 0 antenna nets | met |
-| Keep-out | a fifth of the core side, no cells and no signal wires; power straps may cross | 677.376 um square: no cell, Metal1 to Metal5 obstructed over all of it, none of 1,810,225 wire and via shapes of 58,418 routed signal nets in it; only TopMetal1 and TopMetal2 straps cross it (`make check-route`, items keep-out and keep-out wiring) | the same square: none of 2,071,041 shapes of 63,597 routed signal nets in it (`make eco-check-route`) | met |
-| Static IR drop | 3% per rail | 1.21% worst | 1.21% worst | met |
-| Power-grid current density | LEF DC limits | worst 0.545 of the limit, VDD Metal1 | worst 0.546, VDD Metal1 | met |
+| Keep-out | a fifth of the core side, no cells and no signal wires; power straps may cross | 677.376 um square: no cell, Metal1 to Metal5 obstructed over all of it, none of 1,827,777 wire and via shapes of 59,500 routed signal nets in it; only TopMetal1 and TopMetal2 straps cross it (`make check-route`, items keep-out and keep-out wiring) | the same square: none of 2,090,902 shapes of 64,824 routed signal nets in it (`make eco-check-route`) | met |
+| Static IR drop | 3% per rail | 1.25% worst | 1.26% worst | met |
+| Power-grid current density | LEF DC limits | worst 0.616 of the limit, VSS Metal1 | worst 0.617, VSS Metal1 | met |
 | Electrical | Liberty and SDC limits | 19 of 19 items | 19 of 19 items | met |
 | LVS | clean | 25 of 25 items | 25 of 25 items | met |
 | DRC | clean | KLayout rules and density, 0 markers; the GDS equal to the database | the same, 0 markers | met |
-| Power | estimate | 113.4 mW on the load-phase workload (an estimate) | 113.8 mW (an estimate) | recorded |
+| Power | estimate | 115.9 mW on the load-phase workload (an estimate) | 116.4 mW (an estimate) | recorded |
 
 ## What is open
 
 - The `routing` item `top_layer` counts the signal pads' TopMetal2 bond
   pads as wires: a `tool:` row, with `make check-route` (item layers)
-  standing in. Tried again with signoff 1.6d on T59's ECO database in
-  T60 to T62 and on T63's frozen database: it fails the same way, as on
-  every database since T24. The row in `signoff/pending` covers both
-  configurations.
-- Release 1.0.2's revision 2 failed `rtl` in its release run T59 (its
-  optimised reading of the RTL found registers without partners). Three
-  full ECO sign-offs of the same database beside other work (T60 to T62)
-  passed it on the reading as written, in 38.8 to 39.7 minutes of that
-  reading; the failure was not reproduced and the check's files do not
-  say why T59 left that reading. The RTL of c5c2507 gives both readings
-  the same registers and no undecided point (`runs/r20_rtl_readings.rst`);
-  the check proved every point on T63's frozen database in 1,286 s and
-  on its ECO database in 1,648 s, each time on the reading as written.
-  A second full sign-off of that ECO database started beside it (T64)
-  was killed before its check ended (exit status 137); another (T66)
-  passed the check with every point proved in 2,437 s. Both passing runs
-  kept the reading as written; the optimised reading's verdict on the
-  mended RTL rests on the diagnostic comparison, not on the check.
-- The ECO database of bb9d1a3 misses setup by 0.104 ns and two pins'
-  capacitance limits: its patch stage's second repair round fell back to
-  placement estimates (RSZ-0074) and left -1.593 ns on the global
-  routes, against -0.481 ns in T59.
-- T63's frozen database fails the shift-mode port skew (above). In
-  release 1.0.2 the four sample registers hung on a tree below a clone of
-  the front-end clock multiplexer's driver, made by placement's repair,
-  and passed; T63's placement made no such clone. Commit e80655a gives
-  them a copy of the multiplexer in the clock tree stage. Run T65 built
-  the frozen database with it from the clock tree stage on, at 2f7d8ce,
-  on T63's placed database: sign-off's `clocks`, `slack` and
-  `electrical` checks alone pass on it (shift port skew 1.094 ns, setup
-  +0.011 ns, hold +0.018 ns); its full sign-off and its ECO were not run.
-  Both databases must be built from empty at the current commit and
-  signed off; the committed stage digests stay those of release 1.0.2
-  (`runs/release_1_0_2.digests`) until then.
-- The Dadda reduction loop is written twice, in the butterfly's
-  multiplier and in the peak unit's squares; one shared function would
-  change the multiplier's netlist, and was not tried.
+  standing in. Tried again with signoff 1.6d on both databases of T69:
+  it fails the same way, as on every database since T24. The row in
+  `signoff/pending` covers both configurations.
+- The `rtl` check: it passed on both databases of T69, each time on the reading of the RTL as written (no optimised reading was made), with every register, output, clock, reset and macro input proved and no point left to the random runs. Release 1.0.2's revision 2 failed the check in
+  its release run T59 after the check had left its reading of the RTL as
+  written for an optimised one; three later sign-offs of that database
+  passed it on the reading as written (T60 to T62). What makes the check
+  take the optimised reading is not known, and the RTL of c5c2507 was
+  read by the optimised reading in the project's diagnostic comparison
+  only (`runs/r20_rtl_readings.rst`).
+- The router's incremental mode removes the detailed wires of every net
+  that an edit touched but routes again only the nets whose pins moved
+  to other routing cells (`runs/r21_eco_global_routes.rst`). The ECO's
+  patch stage therefore routes every changed net with a full global
+  route; its second repair round still runs within an incremental
+  session, which left 12 nets without wire or route in T69 before the
+  full route that follows it.
+- The frozen chip's setup margin is small: sign-off reads +0.011 ns of setup at the slow corner on revision 1 in T69, on the path from `u_core.u_spectrum.u_control.product_running` to `u_core.u_spectrum.u_scale.stage_shift[0]`. The ECO meets setup
+  only after its last stage delays one register's clock
+  (`u_core.u_spectrum.u_scale.stage_shift[0]`, a frozen path along the
+  ECO area's edge that the ECO slows by 0.26 ns).
+- Code written twice: the Dadda reduction loop, in the butterfly's
+  multiplier and in the peak unit's squares (one shared function would
+  change the multiplier's netlist, and was not tried); and the ECO fix
+  stage's parsing of the capacitance report and choice of the next drive
+  size, which repeat the sizing stage's for slews (`flow/eco_fix.tcl`
+  and `flow/sizing.tcl`; sharing them changes the frozen sizing stage's
+  script).
 - The cell count: tie cells for each tied SRAM pin, the tree's dummy
   loads and buffer chains listed by `make cell-audit` are still in.
 - Mutants: of the survivors of sign-off's draw, three change no output
@@ -212,6 +189,9 @@ on it (`eco-check-route`, `eco-clock-report`, `eco-four-state`,
 `eco-scan-shift`), `signoff` on `signoff/antthrush_eco.toml` and
 `eco-current-density`. Once the frozen chip is streamed and its final
 timing made, its checks and sign-off run beside the ECO's build. It ends
-with the verdicts of both databases. In run T54 (`THREADS=8
-ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8`, beside the second build T55)
-the frozen chip took 1 hour 42 minutes to its GDS and final timing, its checks and sign-off 68 minutes beside the ECO's build (73 minutes), and the ECO's checks and sign-off 74 minutes after that: 4 hours 11 minutes in all. It runs outside CI. `make cell-audit` counts the cells by class and stage and by unit.
+with the verdicts of both databases. In run T69 (`THREADS=8
+ECO_THREADS=8 SIGNOFF_J=6 SIGNOFF_ECO_J=8`) the frozen chip took 2 hours
+36 minutes from an empty folder to its GDS and final timing, with the
+ECO's stages of run T67 beside part of it; its checks and sign-off took
+96 minutes beside the ECO's build (1 hour 51 minutes), and the ECO's
+checks and sign-off 110 minutes after that. It runs outside CI. `make cell-audit` counts the cells by class and stage and by unit.
